@@ -1,0 +1,152 @@
+Irkutskel-DPP design review
+===========================
+
+The plan was read against the requirements by reviewers who had no part in
+it. They worked concrete cases through the plan and recomputed its budgets.
+A second reading of the plan added the cases DR-14 to DR-19. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 7 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-01
+     - The tail correction took only the previous pulse. Three equal pulses one
+       window apart with the tail constant equal to the window left the first
+       pulse's tail in the third integral, 13.5% too much energy.
+     - high
+     - One running tail per channel, decayed every sample, with each pulse's
+       modeled amplitude added at window close.
+     - ``pileup`` run; model test of the three-pulse train
+   * - DR-02
+     - The 256x32 had no owner, so a bridge write in the calibration cycle gave
+       the event a wrong gain or moved its read and its latency.
+     - medium
+     - ``evt_fmt`` owns the 256x32 in its fixed cycle. A bridge access there
+       is performed in the next cycle, so the event gets the old value.
+     - ``calib`` run: page-20 accesses swept over every cycle around a
+       calibration read
+   * - DR-03
+     - With the queue full, back-to-back searches starved the bridge (about
+       245 cycles for five searches).
+     - medium
+     - A table slot cycle precedes every search.
+     - ``queue`` run prints the longest table access wait
+   * - DR-04
+     - The bridge under ``rst_n`` alone deadlocked, could raise a runt
+       acknowledge during the core reset, and replayed a high-word write with
+       a cleared low word.
+     - high
+     - The ``clk_reg`` side keeps a synchronized copy of ``rst_n`` that holds
+       the request low and clears the acknowledge synchronizer. Window staging
+       lives in ``clk_reg``, so every transfer is a whole row or register.
+     - ``resets`` run: ``rst_n`` at its minimum length in every cycle of a
+       window write and read
+   * - DR-05
+     - A search in flight when MBIST started read nothing and sent a wrong
+       event, and after MBIST the datapath ran on the test pattern.
+     - medium
+     - MBIST is the first owner of the tables, starts only with the sequencer
+       and formatter idle, flushes and counts the queue, and clears
+       ``CTRL.run`` at the end. Table accesses during MBIST read 0 and set
+       ``STATUS.table_busy``.
+     - ``mbist_traffic`` run
+   * - DR-06
+     - MBIST on all 21 macros at once drew about 150 mW in the SRAMs, above the
+       1.25 times full-rate peak.
+     - high
+     - Two groups of macros, datapath clocks gated off during MBIST.
+     - MBIST power from the MBIST simulation on the final netlist (not run
+       yet, listed in the pending list)
+   * - DR-07
+     - Clock groups between the asynchronous clocks removed the bound that
+       every crossing needs, and hid cross-domain hold in capture mode.
+     - high
+     - No clock groups. Each crossing has ``set_max_delay
+       -ignore_clock_latency`` and ``set_false_path -hold``. Scan clocks are
+       related and timed.
+     - sign-off early run (constrained item in every mode)
+   * - DR-08
+     - The falling-edge ``tdo`` stage inside a chain ordered by placement lost
+       a bit.
+     - medium
+     - The ``tdo`` stage stays out of the chains.
+     - scan shift simulation on the final netlist (not run yet)
+   * - DR-09
+     - With two engines the latency is about 95 cycles and the interval 74.
+     - medium
+     - Four engines. A lower setting would leave both targets open.
+     - ``workload`` run figures
+   * - DR-10
+     - The engine channels between the macro rows were too dense (76% to 88%).
+     - high
+     - Macro columns spread over about 2.3 mm with spines, the west region
+       narrowed, each engine's last stages placed at the channel's west end.
+     - floorplan check in CI, local density per region at placement
+   * - DR-11
+     - The core was sized for 62% at first synthesis, so scan and repairs
+       would push utilization to 72%.
+     - high
+     - The core is sized from the first-synthesis area times 1.3.
+     - floorplan check in CI
+   * - DR-12
+     - Touching macros break Metal1 and Metal2 spacing.
+     - high
+     - No two macros touch. At least 1 um between back-to-back rows.
+     - floorplan check in CI, sign-off DRC (not run yet)
+   * - DR-13
+     - The latency table counted an 8-cycle loop, where the field register
+       and the return of the scores make it 10.
+     - medium
+     - The table counts a 10-cycle loop, 77 cycles in all.
+     - ``workload`` run latency figure
+   * - DR-14
+     - A table access pending when an event arrived delayed that event's
+       search by one cycle, so latency was 76 or 77 depending on the host.
+     - high
+     - The slot cycle is taken before every search, pending or not. Latency is
+       always 77 cycles and the sequencer takes 56 cycles an event.
+     - ``calib`` and ``workload`` runs: latency constant with table traffic
+   * - DR-15
+     - A table write replayed after ``rst_n`` went to the page of the reset
+       value, because the page lived in the ``clk`` domain.
+     - high
+     - ``PAGE`` lives in ``clk_reg`` and every table transfer carries its
+       page.
+     - ``resets`` run: window write to a nonzero page across ``rst_n``
+   * - DR-16
+     - After ``rst_reg_n`` a low acknowledge did not show that the old access
+       had finished, so a new request could take the old access's
+       acknowledge.
+     - high
+     - After ``rst_reg_n`` the request stays low for 16 ``clk_reg`` cycles,
+       then waits for a low acknowledge. Payload registers have no reset and
+       load only for a new request.
+     - ``resets`` run: ``rst_reg_n`` during a pending table write
+   * - DR-17
+     - A run level left high in the TAP restarted MBIST after ``rst_n``, which
+       overwrote the tables being loaded.
+     - medium
+     - The run synchronizer and its edge detector reset to 1. A test cut short
+       by ``rst_n`` is reported as aborted.
+     - ``mbist`` run: ``rst_n`` after a finished test and during a test
+   * - DR-18
+     - The asynchronous assertion of the core reset copy in ``clk_reg`` could
+       change registers of the running port within their setup window.
+     - medium
+     - The copy is synchronized on both edges and used as a synchronous clear.
+       ``rst_n`` must stay low 4 ``clk_reg`` cycles.
+     - crossings check at sign-off; ``resets`` run at the minimum length
+   * - DR-19
+     - A high-word write repeated after ``rst_reg_n`` sent a row with a cleared
+       low word.
+     - medium
+     - After ``rst_reg_n`` the host repeats the whole row operation, low word
+       first. The interface document states it.
+     - ``resets`` run: interrupted high-word write repeated as a whole row

@@ -1,0 +1,205 @@
+Irkutskel-DPP interface
+=======================
+
+This document gives what is seen at the ports and registers of
+``irkutskel_dpp``, fully enough to verify the block from. The arithmetic of the
+event word is in the document *Irkutskel-DPP specification*.
+
+Ports
+-----
+
+============== ===== ====== ======== ==============================================
+Port           Dir   Width  Clock    Function
+============== ===== ====== ======== ==============================================
+clk            in    1               main clock, 150 MHz
+rst_n          in    1               core reset, active low
+clk_reg        in    1               register port clock, 25 MHz
+rst_reg_n      in    1               register port reset, active low
+tck            in    1               TAP clock, 20 MHz
+trst_n         in    1               TAP reset, active low
+adc_data       in    192    clk      channel ``c`` in bits ``12c + 11 .. 12c``
+adc_valid      in    1      clk      a sample is on ``adc_data``
+evt_data       out   64     clk      event word
+evt_valid      out   1      clk      ``evt_data`` holds a new word
+reg_req        in    1      clk_reg  four-phase request
+reg_we         in    1      clk_reg  1 for a write
+reg_addr       in    12     clk_reg  word address
+reg_wdata      in    32     clk_reg  write data
+reg_ack        out   1      clk_reg  four-phase acknowledge
+reg_rdata      out   32     clk_reg  read data, valid while ``reg_ack`` is high
+tms            in    1      tck      TAP mode select
+tdi            in    1      tck      TAP data in
+tdo            out   1      tck      TAP data out, changes on the falling edge
+test_mode      in    1               0 in use; 1 on the tester
+scan_en        in    1               scan shift enable
+scan_in        in    16     all      scan chain inputs
+scan_out       out   16     all      scan chain outputs
+============== ===== ====== ======== ==============================================
+
+``test_mode`` and ``scan_en`` must be 0 in use. ``adc_valid`` may be high in at
+most one of any two consecutive ``clk`` cycles.
+
+ADC bus
+   ``adc_data`` is sampled on the rising edge of ``clk`` at which ``adc_valid``
+   is high. Samples are 12-bit ADC codes. While ``rst_n`` is asserted, or while
+   ``CTRL.run`` is 0, samples still update the baselines but open no window.
+
+Event bus
+   ``evt_valid`` is high for exactly one cycle with each event word, and
+   ``evt_data`` keeps the last word until the next. There is no backpressure.
+   Words leave in the order of their windows.
+
+Register port
+-------------
+
+A transfer is a four-phase handshake in the ``clk_reg`` domain:
+
+1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The host drops ``reg_req``.
+4. The block drops ``reg_ack``. The host may then start the next transfer.
+
+The inputs are sampled on the rising edge of ``clk_reg``. An access to a
+register in the ``clk`` domain takes about four ``clk_reg`` cycles. A table
+access waits for the table slot of the search sequencer, at most one search
+(57 ``clk`` cycles). No write has an effect that depends on how often it is
+done, and no read has a side effect, so any transfer can be repeated.
+
+Register map
+------------
+
+Addresses are word addresses. Unlisted addresses below 0x800 read 0 and ignore
+writes. Every field not listed reads 0.
+
+========= ============== ====== ============ ==========================================
+Address   Name           Access Reset        Fields
+========= ============== ====== ============ ==========================================
+0x000     ID             RO     0x49445050   block identifier
+0x001     CTRL           RW     0            bit 0 ``run``: the datapath opens windows
+0x002     STATUS         RO/W1C 0            bit 0 ``table_busy`` (W1C): a table access
+                                             came while MBIST ran; bit 1
+                                             ``mbist_active``; bits 4..2 queue level
+0x003     WINDOW         RW     32           bits 5..0: window length in samples; a
+                                             value below 4 is stored as 4
+0x004     BL_SHIFT       RW     4            bits 2..0: baseline filter shift
+0x005     EMIN           RW     0            bits 21..0: lowest event energy kept
+0x008     EVENT_COUNT    RO     0            events sent
+0x009     DROP_COUNT     RO     0            events dropped with the queue full
+0x00A     LOWE_COUNT     RO     0            events discarded below ``EMIN``
+0x00B     MBIST_DROPS    RO     0            events flushed or dropped by MBIST
+0x00C     COUNT_CLEAR    WO                  any write clears the four counters
+0x010+c   THRESH_c       RW     64           bits 11..0: trigger threshold of
+                                             channel ``c``
+0x020+c   TAIL_DECAY_c   RW     0            bits 15..0: tail decay per sample
+                                             (0x10000 would be 1.0)
+0x030+c   TAIL_GAIN_c    RW     0            bits 15..0: tail amplitude per unit of
+                                             energy, in 1/65536
+0x040+k   REF_EDGE_k     RW     256k + 255   bits 11..0: reference leading edge
+                                             at phase ``k`` (0 to 15)
+0x0FF     PAGE           RW     0            bits 4..0: macro shown in the window
+0x800+2r  ROW_LOW_r      RW                  bits 31..0 of row ``r`` of the page
+0x801+2r  ROW_HIGH_r     RW                  bits 63..32 of row ``r`` of the page
+========= ============== ====== ============ ==========================================
+
+Counters are 32 bits and stop at their maximum. ``PAGE``, the staged low word
+and the held high word live in the ``clk_reg`` domain.
+
+Table window
+------------
+
+The window shows row ``r`` of the macro that ``PAGE`` selects: pages 0 to 15
+are the 256x64 macros (bin ``d``, macro ``m`` at page ``4d + m``), pages 16 to
+19 the 256x16 of each bin and page 20 the 256x32 calibration macro. Pages 21
+to 31 hold nothing: their rows read 0 and ignore writes.
+
+Write
+   Write ``ROW_LOW_r`` first. It is staged in the ``clk_reg`` domain and
+   performs no table access. The write of ``ROW_HIGH_r`` then sends the whole
+   row ``{high, staged low}``, with the page and ``r``, as one transfer. A
+   narrower macro keeps the low bits of the row.
+
+Read
+   A read of ``ROW_LOW_r`` fetches the whole row of the page, returns bits
+   31..0 and holds bits 63..32. A later read of any ``ROW_HIGH`` address
+   returns the held word. Bits beyond a macro's width read 0.
+
+While MBIST runs a table transfer is acknowledged without effect, reads 0 and
+sets ``STATUS.table_busy``.
+
+Requests that meet on one resource
+----------------------------------
+
+============================================ ==========================================
+Case                                         Outcome
+============================================ ==========================================
+table access while the sequencer searches    performed in the slot before the next
+                                             search, or at once when idle
+table write to the row of a calibration      performed after the read; the event
+read, in the cycle of that read              gets the old value
+table access while MBIST runs                acknowledged, no effect, reads 0,
+                                             ``STATUS.table_busy`` set
+MBIST start while an event is searched       MBIST waits until the sequencer and the
+or formatted                                 formatter are idle
+event finished while MBIST runs              dropped and counted in ``MBIST_DROPS``
+events in the queue when MBIST starts        flushed and counted in ``MBIST_DROPS``
+window open when MBIST starts                the window is abandoned; no event
+register write and event on one counter      the clear wins; the event is not counted
+in one cycle
+============================================ ==========================================
+
+Resets seen from the ports
+--------------------------
+
+============== ============================================================================
+Reset          What the ports show
+============== ============================================================================
+rst_n          ``evt_valid`` low and ``adc_valid`` ignored until release. ``reg_ack``
+               stays low; a pending request is performed after release and then
+               acknowledged once. Settings and counters return to their reset
+               values; tables keep their rows. A running self-test ends as aborted.
+rst_reg_n      ``reg_ack`` low. ``PAGE``, the staged low word and the held high word
+               clear. After release no request is taken for 16 ``clk_reg`` cycles.
+               The host repeats the whole row operation that was in flight.
+trst_n         TAP in Test-Logic-Reset with IDCODE; MBIST keeps running.
+============== ============================================================================
+
+The minimum lengths are 160 ns for ``rst_n``, 80 ns for ``rst_reg_n`` and
+100 ns for ``trst_n``.
+
+TAP
+---
+
+The instruction register is 4 bits and captures 0b0001. After Test-Logic-Reset
+it holds IDCODE.
+
+============ ====== ====== ==================================================
+Instruction  Code   Length Data register
+============ ====== ====== ==================================================
+IDCODE       0b0001 32     0x1D9D0001 (version 1, part 0xD9D0, maker field 0)
+MBIST_CTRL   0b0100 1      run level; a rise starts a self-test
+MBIST_STATUS 0b0101 40     captured status, below
+BYPASS       0b1111 1      bypass; every other code selects it too
+============ ====== ====== ==================================================
+
+The maker field of IDCODE is 0 and is set at chip integration.
+
+MBIST_STATUS, shifted out least significant bit first:
+
+======= ==============================================================
+Bits    Field
+======= ==============================================================
+0       ``busy``: a self-test is running
+1       ``done``: the last self-test finished
+2       ``fail``: the last self-test found a fault
+3       ``aborted``: the last self-test was cut short by ``rst_n``
+24..4   fail bit of each page (page ``p`` in bit ``4 + p``)
+29..25  first failing page
+37..30  first failing address
+39..38  0
+======= ==============================================================
+
+``done``, ``fail``, the fail bits and the first failure are held from the end
+of a test until the next test starts. A test is started by writing 1 to
+MBIST_CTRL after it was 0. It takes about 8,200 ``clk`` cycles.
