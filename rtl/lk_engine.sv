@@ -1,0 +1,96 @@
+// Likelihood engine of one depth bin
+module lk_engine (
+  input  logic         clk,
+
+  // signals of the current event
+  input  logic         norm_load,
+  input  logic [127:0] norm,
+
+  // read capture of the bin
+  input  logic [255:0] row_data,
+  input  logic [15:0]  row_lv,
+
+  // candidate tag, aligned with the score
+  input  logic         cand_valid,
+  input  logic         cand_first,
+  input  logic [3:0]   cand_k,
+
+  output logic [28:0]  min_score,
+  output logic [3:0]   min_k
+);
+
+  // hold the event's signals
+  logic [7:0] signal [16];
+
+  always_ff @(posedge clk) begin
+    if (norm_load) begin
+      for (int c = 0; c < 16; c++) begin
+        signal[c] <= norm[8*c +: 8];
+      end
+    end
+  end
+
+  // squared error
+  logic [7:0]  error [16];
+  logic [15:0] square [16];
+  logic [7:0]  weight [16];
+  logic [15:0] lv_square;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      if (signal[c] >= row_data[16*c +: 8]) begin
+        error[c] = signal[c] - row_data[16*c +: 8];
+      end else begin
+        error[c] = row_data[16*c +: 8] - signal[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      square[c] <= 16'(error[c] * error[c]);
+      weight[c] <= row_data[16*c + 8 +: 8];
+    end
+    lv_square <= row_lv;
+  end
+
+  // weighting
+  logic [23:0] product [16];
+  logic [15:0] lv_product;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 16; c++) begin
+      product[c] <= 24'(weight[c] * square[c]);
+    end
+    lv_product <= lv_square;
+  end
+
+  // partial sums, one per macro
+  logic [25:0] partial [4];
+  logic [15:0] lv_partial;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      partial[m] <= 26'(product[4*m]) + 26'(product[4*m + 1])
+                  + 26'(product[4*m + 2]) + 26'(product[4*m + 3]);
+    end
+    lv_partial <= lv_product;
+  end
+
+  // tree and log term
+  logic [28:0] score;
+
+  always_ff @(posedge clk) begin
+    score <= 29'(lv_partial) + 29'(partial[0]) + 29'(partial[1])
+           + 29'(partial[2]) + 29'(partial[3]);
+  end
+
+  // Keep the first of equal scores, so that the lower k wins a tie.
+  always_ff @(posedge clk) begin
+    if (cand_valid && (cand_first || score < min_score)) begin
+      min_score <= score;
+      min_k     <= cand_k;
+    end
+  end
+
+endmodule
