@@ -102,15 +102,10 @@ module csr (
   // cycle they start, table rows when their owner answers.
   assign access_done = (access_start && !to_search && !to_calibration) || tb_done || cal_done;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tb_req  <= 1'b0;
-      cal_req <= 1'b0;
-    end else begin
-      tb_req  <= to_search;
-      cal_req <= to_calibration;
-    end
-  end
+  // Issue table requests in the cycle mbist_active is checked, so that the
+  // owner is not idle in the cycle an MBIST start is decided.
+  assign tb_req    = to_search;
+  assign cal_req   = to_calibration;
 
   // table payload, held by the bridge until the next request
   assign tb_we     = access_write;
