@@ -70,8 +70,10 @@ done, and no read has a side effect, so any transfer can be repeated.
 Register map
 ------------
 
-Addresses are word addresses. Unlisted addresses below 0x800 read 0 and ignore
-writes. Every field not listed reads 0.
+Addresses are word addresses. Unlisted addresses, and window addresses above
+0x9FF, read 0 and ignore writes. Every field not listed reads 0. A staged low
+word is kept whatever row it was written at, and the held high word comes from
+the last ``ROW_LOW`` read of any row or page.
 
 ========= ============== ====== ============ ==========================================
 Address   Name           Access Reset        Fields
@@ -155,13 +157,17 @@ Resets seen from the ports
 ============== ============================================================================
 Reset          What the ports show
 ============== ============================================================================
-rst_n          ``evt_valid`` low and ``adc_valid`` ignored until release. ``reg_ack``
-               stays low; a pending request is performed after release and then
-               acknowledged once. Settings and counters return to their reset
+rst_n          ``evt_valid`` low and ``adc_valid`` ignored until release. From the
+               third ``clk_reg`` edge of the reset ``reg_ack`` stays low; a pending
+               request is performed after release and then acknowledged once. An
+               access that the core finished just before the reset can still be
+               acknowledged, with correct data, within the first two ``clk_reg``
+               cycles of the reset, because the copy of the reset is synchronized. Settings and counters return to their reset
                values; tables keep their rows. A running self-test ends as aborted.
 rst_reg_n      ``reg_ack`` low. ``PAGE``, the staged low word and the held high word
                clear. After release no request is taken for 16 ``clk_reg`` cycles.
-               The host repeats the whole row operation that was in flight.
+               The host writes ``PAGE`` again and repeats the whole row operation
+               that was in flight.
 trst_n         TAP in Test-Logic-Reset with IDCODE; MBIST keeps running.
 ============== ============================================================================
 
