@@ -291,12 +291,10 @@ module pos_seq #(
   logic       pending;
   logic       request;
   logic       bridge_go;
-  logic       refuse;
   logic [3:0] bridge_stage;
 
   assign request   = tb_req | pending;
   assign bridge_go = request & ~busy & ~mbist_active;
-  assign refuse    = request & mbist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,18 +302,16 @@ module pos_seq #(
       bridge_stage <= '0;
       tb_done      <= 1'b0;
     end else begin
-      pending      <= request & ~bridge_go & ~refuse;
+      pending      <= request & ~bridge_go;
       bridge_stage <= {bridge_stage[2:0], bridge_go};
-      tb_done      <= bridge_stage[3] | refuse;
+      tb_done      <= bridge_stage[3];
     end
   end
 
-  // A request during MBIST is answered at once with no access and data 0.
+  // return the capture of the page, which only one bin selects
   always_ff @(posedge clk) begin
     if (bridge_stage[3]) begin
       tb_rdata <= bin_rdata[63:0] | bin_rdata[127:64] | bin_rdata[191:128] | bin_rdata[255:192];
-    end else if (refuse) begin
-      tb_rdata <= '0;
     end
   end
 
