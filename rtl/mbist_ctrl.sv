@@ -41,8 +41,8 @@ module mbist_ctrl (
     DRAIN
   } phase_t;
 
-  // Functional table accesses issued before mbist_active was seen can still
-  // reach the macros this many cycles later, so A_BIST_EN waits for them.
+  // Keep A_BIST_EN low for four cycles after mbist_active rises, because a
+  // functional table access issued just before can still be on its way.
   localparam logic [1:0] LEAD_LAST = 2'd3;
 
   // The fail bit of the last read returns four cycles after it.
@@ -94,6 +94,8 @@ module mbist_ctrl (
   logic [1:0] wait_next;
   logic       two_ops;
 
+  // Elements 0 to 5 are March C- on the solid background and 6 to 9 the
+  // checkerboard pass, in the order of the specification.
   // find two-operation elements
   always_comb begin
     case (element)
