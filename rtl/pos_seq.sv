@@ -59,7 +59,9 @@ module pos_seq #(
     $error("pos_seq supports ENGINES = 4 only");
   end
 
-  // schedule from the cycle of ev_take, with a 10-cycle loop per step
+  // The loop's next-address cycle issues the first read of the next step,
+  // so a step's first read comes LOOP cycles after the last read before it.
+  // Phases count from the cycle of ev_take, which is the table slot.
   localparam int LOOP  = 10;
   localparam int STEP1 = 1;
   localparam int STEP2 = STEP1 + 9 - 1 + LOOP;
