@@ -150,11 +150,24 @@ module chan_fe (
     end
   end
 
+  // sum the tail over the window
+  logic [23:0] tail;
+  logic [29:0] tail_sum;
+
+  always_ff @(posedge clk) begin
+    if (advance && step_open) begin
+      if (step_first) begin
+        tail_sum <= 30'(tail);
+      end else begin
+        tail_sum <= tail_sum + 30'(tail);
+      end
+    end
+  end
+
   // Share one multiplier between the decay and the gain of the pulse tail.
   // Both operands come straight from registers: the coefficient is a local
   // copy of the setting, and the channel energy passes through the tail
   // register while the tail itself waits in tail_hold.
-  logic [23:0] tail;
   logic [23:0] tail_hold;
   logic [15:0] coefficient;
   // verilator lint_off UNUSEDSIGNAL
@@ -209,19 +222,6 @@ module chan_fe (
     end
     if (close_stage[1]) begin
       gain_term <= product[33:8];
-    end
-  end
-
-  // sum the tail over the window
-  logic [29:0] tail_sum;
-
-  always_ff @(posedge clk) begin
-    if (advance && step_open) begin
-      if (step_first) begin
-        tail_sum <= 30'(tail);
-      end else begin
-        tail_sum <= tail_sum + 30'(tail);
-      end
     end
   end
 
