@@ -104,14 +104,15 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The latency table counted an 8-cycle loop, where the field register
        and the return of the scores make it 10.
      - medium
-     - The table counts a 10-cycle loop, 77 cycles in all.
+     - The table counts a 10-cycle loop. The next step's first read shares the
+       cycle that chooses its centre, so the total is 75 cycles.
      - ``workload`` run latency figure
    * - DR-14
      - A table access pending when an event arrived delayed that event's
        search by one cycle, so latency was 76 or 77 depending on the host.
      - high
      - The slot cycle is taken before every search, pending or not. Latency is
-       always 77 cycles and the sequencer takes 56 cycles an event.
+       always 75 cycles and the sequencer takes 54 cycles an event.
      - ``calib`` and ``workload`` runs: latency constant with table traffic
    * - DR-15
      - A table write replayed after ``rst_n`` went to the page of the reset

@@ -64,7 +64,7 @@ A transfer is a four-phase handshake in the ``clk_reg`` domain:
 The inputs are sampled on the rising edge of ``clk_reg``. An access to a
 register in the ``clk`` domain takes about four ``clk_reg`` cycles. A table
 access waits for the table slot of the search sequencer, at most one search
-(57 ``clk`` cycles). No write has an effect that depends on how often it is
+(about 60 ``clk`` cycles). No write has an effect that depends on how often it is
 done, and no read has a side effect, so any transfer can be repeated.
 
 Register map

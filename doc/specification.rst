@@ -106,9 +106,9 @@ Tail model
    running sum. ``T`` resets to 0.
 
 Leading-edge fit
-   At the first sample of a window (``n0``) each channel takes
-   ``a = clamp(s(n0-1), 0, 4095)`` and ``b = clamp(s(n0), 0, 4095)`` and runs a
-   binary search against the reference edge table ``REF_EDGE[0..15]`` (12-bit,
+   At the first sample of a window (``n0``) the trigger channel's signals
+   ``a = clamp(s(n0-1), 0, 4095)`` and ``b = clamp(s(n0), 0, 4095)`` go
+   through a binary search against the reference edge table ``REF_EDGE[0..15]`` (12-bit,
    rising)::
 
       f = 0
@@ -117,7 +117,9 @@ Leading-edge fit
               f = f + step
 
    The fine phase ``f`` (0 to 15) is ready before the window closes, because a
-   window is at least 4 samples long.
+   window is at least 4 samples long. Only the trigger channel's phase is used,
+   so the event builder runs this one search for the event. The signal before
+   the first sample after reset counts as 0.
 
 Channel energy
    At the last sample of a window,
@@ -135,9 +137,10 @@ Trigger and window
    lowest-numbered channel that triggered on ``n0``.
 
 Time
-   A 20-bit counter counts valid samples from reset. The event time is
-   ``t = (16 * count(n0) - f_trig) mod 2**24``, where ``f_trig`` is the fine
-   phase of the trigger channel.
+   A 20-bit counter counts valid samples from reset, so the first sample after
+   reset has count 0. The event time is ``t = (16 * count(n0) - f) mod 2**24``.
+   ``WINDOW`` is taken when a window opens. Clearing ``CTRL.run`` ends no open
+   window.
 
 Energy
    ``E = sum of E_c``. An event with ``E < max(EMIN, 1)`` is discarded and
@@ -154,7 +157,9 @@ Reciprocal
       R  = min(0xFFFF, (y0 * d) >> 31)
 
 Normalization
-   ``n_c = min(255, (E_c * R) >> (k + 8))``.
+   ``n_c = min(255, (((E_c << 10) >> k) * (R >> 7)) >> 11)``. This is
+   ``256 E_c / E`` from the upper 11 bits of the channel energy and the upper
+   9 bits of the reciprocal, which is as fine as an 8-bit result needs.
 
 Centroid
    SiPM channel ``c`` sits in column ``c mod 4`` and row ``c div 4`` of a 4 x 4
@@ -238,20 +243,22 @@ energy sum over 16 channels                                  2      7
 reciprocal (seed and one Newton step)                        4      11
 normalization, centroid, start crystal                       3      14
 table access slot, taken whether or not an access is pending 1      15
-search: 9 + 8 + 8 reads, 10-cycle loop after each step       55     70
-calibration read, gain multiply, time offset, packing        6      76
-output register                                              1      77
+search: 9 + 8 + 8 reads, 10-cycle loop after each step       53     68
+calibration read, gain multiply, time offset, packing        6      74
+output register                                              1      75
 ============================================================ ====== =====
 
 The limit is 80 cycles. The search loop is ten cycles: sequencer address
 register, field register beside the macros, SRAM access and read capture,
 squared error, weighting, partial sums beside each macro, tree and log term at
-the channel's west end, per-engine minimum, best of four, next address.
+the channel's west end, per-engine minimum, best of four, next address. The
+next address of one step is the first read of the next, so the three steps
+take ``9 + 8 + 8 + 3 x 10 - 2 = 53`` cycles.
 
-The sequencer takes 56 cycles for each event, the slot included. It therefore
-sustains one event per 56 cycles, within the 64-cycle target (2.34 M events/s
+The sequencer takes 54 cycles for each event, the slot included. It therefore
+sustains one event per 54 cycles, within the 64-cycle target (2.34 M events/s
 at one per 64). A table access on the register port waits at most one search,
-57 cycles.
+55 cycles, and then takes 5 more.
 
 Tables and their owners
 -----------------------

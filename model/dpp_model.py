@@ -14,8 +14,8 @@ LOG_PAGE = 16
 CALIBRATION_PAGE = 20
 
 ARRIVAL_CYCLES = 14
-SEQUENCER_CYCLES = 56
-TAKE_TO_WORD_CYCLES = 63
+SEQUENCER_CYCLES = 54
+TAKE_TO_WORD_CYCLES = 61
 QUEUE_DEPTH = 4
 CYCLES_PER_SAMPLE = 2
 
@@ -147,7 +147,7 @@ def reciprocal(energy):
 
 def normalize(channel_energies, energy):
     r, k = reciprocal(energy)
-    return [min(255, (e * r) >> (k + 8)) for e in channel_energies]
+    return [min(255, (((e << 10) >> k) * (r >> 7)) >> 11) for e in channel_energies]
 
 
 def centroid(normalized):

@@ -112,7 +112,7 @@ def case_workload():
         "Poisson arrivals at one per 60 samples for 6,000 samples, one per 22 samples\n"
         "for 32,000 samples, and one per 60 samples for 6,000 samples, at random\n"
         "crystals and depths, 70% photopeak and the rest between 150 and 340 keV.\n"
-        "The middle part is faster than one event per 56 cycles, so the queue fills and\n"
+        "The middle part is faster than one event per 54 cycles, so the queue fills and\n"
         "events are dropped. Pulses that land inside another pulse's window are summed\n"
         "or split as the hardware does.")
     notes = [f"gammas             {len(gammas)}"]
@@ -175,13 +175,13 @@ def case_pileup():
 
 
 def case_queue():
-    detector = Detector(window=14)
+    detector = Detector(window=9)
     rng = np.random.default_rng(404)
     window = detector.window
     gammas = []
     t = START + 0.5
-    bursts = [(4, 1, 30), (8, 1, 30), (12, 1, 0), (6, 2, 30), (16, 1, 30), (10, 1, 0),
-              (8, 2, 30), (8, 2, 30), (3, 1, 30)]
+    bursts = [(4, 1, 40), (8, 1, 40), (12, 1, 0), (6, 3, 40), (16, 1, 40), (10, 1, 0),
+              (8, 3, 40), (8, 3, 40), (3, 1, 40)]
     for count, stride, gap in bursts:
         for _ in range(count):
             gammas.append(Gamma(t, int(rng.integers(ARRAY * ARRAY)), draw_depth(detector, rng),
@@ -191,10 +191,10 @@ def case_queue():
     samples = render(detector, gammas, int(t) + TAIL_OUT, rng, RAMP)
     description = (
         "Bursts of photopeak gammas that arrive half a sample before a window boundary,\n"
-        "so each starts a window of its own. A stride of one window (28 cycles between\n"
-        "arrivals) overflows the four-entry queue, and every second arrival then meets\n"
-        "the sequencer taking the head while four entries wait. A stride of two windows\n"
-        "(56 cycles) right after such a burst arrives in the cycles of the takes.\n"
+        "so each starts a window of its own. A stride of one window (18 cycles between\n"
+        "arrivals) overflows the four-entry queue, and arrivals then meet the sequencer\n"
+        "taking the head while four entries wait. A stride of three windows (54 cycles)\n"
+        "right after such a burst arrives in the cycles of the takes.\n"
         "Bursts (count, stride in windows, gap after in windows): "
         f"{', '.join(str(burst) for burst in bursts)}.")
     return write_case("queue", description, standard_settings(detector, EMIN),

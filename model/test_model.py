@@ -252,16 +252,16 @@ def check_schedule(schedule, arrivals, dropped, queued, takes):
     assert [e.take for e in events if e.outcome != "dropped"] == takes
 
 
-STRIDE_28 = ([28 * i for i in range(11)], [8, 10], [1, 2, 3, 4, 5, 6, 7, 9],
-             [0, 56, 112, 168, 224, 280, 336, 392, 448])
+STRIDE_28 = ([28 * i for i in range(11)], [9], [1, 2, 3, 4, 5, 6, 7, 8, 10],
+             [0, 54, 108, 162, 216, 270, 324, 378, 432, 486])
 
 
 def test_schedule():
     check_schedule(model.schedule, *STRIDE_28)
 
     # an arrival in the cycle the sequencer frees finds it idle
-    check_schedule(model.schedule, [0, 56, 112], [], [], [0, 56, 112])
-    check_schedule(model.schedule, [0, 54, 112], [], [1], [0, 56, 112])
+    check_schedule(model.schedule, [0, 54, 108], [], [], [0, 54, 108])
+    check_schedule(model.schedule, [0, 52, 108], [], [1], [0, 54, 108])
     arrivals, dropped, queued, takes = STRIDE_28
     must_fail(check_schedule, model.schedule, arrivals, [8], queued, takes)
 

@@ -235,7 +235,7 @@ module evt_build (
   // the Newton result is the sum shifted right by 31
   logic [47:0] newton_sum;
   // verilator lint_on UNUSEDSIGNAL
-  logic [15:0] recip;
+  logic [8:0]  recip;
 
   assign guess_high_inv = ~guess_product[31:16];
   assign guess_low_inv = ~guess_product[15:0];
@@ -250,26 +250,33 @@ module evt_build (
       half_low  <= seed * guess_low_inv;
     end
     if (stage[7]) begin
-      recip <= (newton_sum[47:31] > 17'h0FFFF) ? 16'hFFFF : newton_sum[46:31];
+      recip <= (newton_sum[47:31] > 17'h0FFFF) ? 9'h1FF : newton_sum[46:38];
     end
   end
 
-  // Shift each channel energy by the same amount as the event energy, so
-  // that the product needs no shift: (E_c * R) >> (k + 8) equals
-  // ((E_c << (21 - k)) * R) >> 29, and E_c <= E keeps it within 22 bits.
-  logic [21:0] energy_scaled [CHANNELS];
+  // Shift each channel energy by the same amount as the event energy and
+  // keep its upper 11 bits, which is (E_c << 10) >> k. E_c <= E keeps it
+  // within 11 bits.
+  logic [21:0] energy_shifted [CHANNELS];
+  logic [10:0] energy_scaled [CHANNELS];
   logic [7:0]  norm [CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      energy_shifted[c] = 22'(fe_energy[18*c +: 18]) << shift;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage[5]) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        energy_scaled[c] <= 22'(fe_energy[18*c +: 18]) << shift;
+        energy_scaled[c] <= energy_shifted[c][21:11];
       end
     end
   end
 
-  // normalize
-  logic [37:0] norm_product [CHANNELS];
+  // normalize with the upper 9 bits of the reciprocal
+  logic [19:0] norm_product [CHANNELS];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -280,7 +287,7 @@ module evt_build (
   always_ff @(posedge clk) begin
     if (stage[8]) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        norm[c] <= norm_product[c][37] ? 8'hFF : norm_product[c][36:29];
+        norm[c] <= norm_product[c][19] ? 8'hFF : norm_product[c][18:11];
       end
     end
   end
