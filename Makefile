@@ -1,0 +1,154 @@
+# Irkutskel-DPP block flow
+
+DESIGN_TOP := irkutskel_dpp
+BUILD_DIR ?= build/flow
+THREADS ?= 4
+ENGINES ?= 4
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan pdn place picture early check-floorplan clean-flow FORCE
+
+all: place
+
+# Kit views. The technology and cell LEF are the flow platform's, whose via
+# rules sign-off reads back from the DEF; a macro takes the platform's LEF where
+# it has one, else the kit's.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+MACRO_LEFS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
+MACRO_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+KIT_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(STDCELL_LIB) $(MACRO_LIBS)
+
+# Design
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files: design.json lists none)
+endif
+SDC_FILE := constraints/func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+NETLIST := $(BUILD_DIR)/synth/$(DESIGN_TOP).v
+
+# Floorplan settings (the specification's floorplan section)
+CORE_UTILIZATION ?= 62
+AREA_GROWTH ?= 1.3
+DIE_ASPECT ?= 1.6
+DIE_AREA_LIMIT_MM2 ?= 7.0
+SYNTH_AREA_BUDGET_MM2 ?= 1.9
+WEST_REGION ?= 750
+MACRO_FIELD ?= 2300
+EAST_REGION ?= 150
+MACRO_GAP ?= 2.0
+MACRO_HALO ?= 5.0
+NORTH_PIN_SPAN ?= 1300
+MAX_LOCAL_DENSITY ?= 65
+
+# Grid settings
+STRAP_WIDTH ?= 4.0
+STRAP_PITCH ?= 75.6
+STRAP_OFFSET ?= 13.6
+
+# Placement settings
+PLACE_DENSITY ?= 0.60
+REPAIR_MAX_UTILIZATION ?= 75
+REPAIR_TNS ?= 20
+
+export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF STDCELL_LIB \
+  MACRO_LEFS MACRO_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION AREA_GROWTH DIE_ASPECT \
+  DIE_AREA_LIMIT_MM2 SYNTH_AREA_BUDGET_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
+  MACRO_HALO NORTH_PIN_SPAN MAX_LOCAL_DENSITY STRAP_WIDTH STRAP_PITCH STRAP_OFFSET PLACE_DENSITY \
+  REPAIR_MAX_UTILIZATION REPAIR_TNS
+
+# Stage stamps hold a hash of the stage's input files and settings, and are
+# rewritten only when that hash changes, so a stage reruns on new content only.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+export SYNTH_DIR
+SYNTH_SDC := $(SDC_FILE)
+export SYNTH_SDC
+
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(KIT_VIEWS),$(ENGINES) $(RTL_FILES))
+
+$(NETLIST): $(BUILD_DIR)/synth.stamp
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@awk '$$3 == "cells" {cells = $$1; area = $$2} $$3 ~ /^RM_/ {macros += $$1; macro_area += $$2} \
+	  END {if (!cells) exit 1; \
+	       printf "FIGURE synth_cells %d\nFIGURE synth_cell_area_um2 %.1f\n", cells - macros, area - macro_area; \
+	       printf "FIGURE synth_macros %d\nFIGURE synth_macro_area_um2 %.1f\n", macros, macro_area}' \
+	  $(SYNTH_DIR)/cells.txt > $(BUILD_DIR)/synth_figures.txt
+	@awk '$$1 == "registers" {print "FIGURE synth_registers " $$2} $$1 == "worst" {print "FIGURE synth_worst_slack_ns " $$3}' \
+	  $(SYNTH_DIR)/results.txt >> $(BUILD_DIR)/synth_figures.txt
+	@cat $(BUILD_DIR)/synth_figures.txt
+
+synth: $(NETLIST)
+
+# Floorplan: die, macros, pins
+$(BUILD_DIR)/floorplan.stamp: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(KIT_VIEWS),$(CORE_UTILIZATION) $(AREA_GROWTH) $(DIE_ASPECT) $(DIE_AREA_LIMIT_MM2) $(SYNTH_AREA_BUDGET_MM2) $(WEST_REGION) $(MACRO_FIELD) $(EAST_REGION) $(MACRO_GAP) $(MACRO_HALO) $(NORTH_PIN_SPAN))
+
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
+
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+
+# Scan flops in place of plain ones
+$(BUILD_DIR)/scan.stamp: $(BUILD_DIR)/1_floorplan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/1_floorplan.def flow/setup.tcl flow/scan_replace.tcl $(KIT_VIEWS),)
+
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/scan.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/2_scan.log flow/scan_replace.tcl
+
+scan: $(BUILD_DIR)/2_scan.odb
+
+# Power grid
+$(BUILD_DIR)/pdn.stamp: $(BUILD_DIR)/2_scan.odb FORCE
+	$(call stamp,$(BUILD_DIR)/2_scan.def flow/setup.tcl flow/pdn.tcl $(KIT_VIEWS),$(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET) $(MACRO_HALO))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/3_pdn.log flow/pdn.tcl
+
+pdn: $(BUILD_DIR)/3_pdn.odb
+
+# Placement
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_pdn.def $(SDC_FILES) flow/setup.tcl flow/place.tcl $(KIT_VIEWS),$(PLACE_DENSITY) $(REPAIR_MAX_UTILIZATION) $(REPAIR_TNS))
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/4_place.log flow/place.tcl
+
+place: $(BUILD_DIR)/4_place.odb
+
+# Constraints and taps on the placed layout
+early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/early
+
+# Picture of the placed layout
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/4_place.def PICTURE_FILE=$@ PICTURE_RESOLUTION=2.0 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+picture: $(BUILD_DIR)/placed.png
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
+	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth
+
+FORCE:

@@ -1,0 +1,64 @@
+# Scan replacement
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 1_floorplan
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+array set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "no scan_en net"
+}
+
+# Collect the plain flops first, since replacing them changes the instance list
+set flops {}
+foreach inst [$block getInsts] {
+  if {[info exists scan_twin([[$inst getMaster] getName])]} {
+    lappend flops $inst
+  }
+}
+
+# Swap each flop for its scan twin under the same name, pins and place.
+# The scan data pin takes the flop's own output until the chains are stitched
+# after global placement; the enable takes scan_en.
+set count 0
+foreach inst $flops {
+  set name [$inst getName]
+  set twin [$db findMaster $scan_twin([[$inst getMaster] getName])]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SCE] connect $scan_enable
+  if {[dict exists $nets Q]} {
+    [$scan findITerm SCD] connect [dict get $nets Q]
+  } else {
+    [$scan findITerm SCD] connect [dict get $nets Q_N]
+  }
+  incr count
+}
+puts "scan flops: $count replaced"
+
+# Check that no plain flop is left
+foreach inst [$block getInsts] {
+  if {[info exists scan_twin([[$inst getMaster] getName])]} {
+    error "[$inst getName] is still a plain flop"
+  }
+}
+
+save_stage 2_scan
