@@ -11,3 +11,6 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 # simulation and equivalence
 SIM_VERSION := poppy --version
 EQUIV_VERSION := eqcheck --version
+
+# layout pictures, by the open layout tool
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
