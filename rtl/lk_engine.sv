@@ -31,48 +31,51 @@ module lk_engine (
   end
 
   // squared error
-  logic [7:0]  error [16];
-  logic [15:0] square [16];
+  // The difference is squared as a signed 9-bit number, which needs no
+  // compare, and the square keeps its upper 12 bits.
+  logic signed [8:0]  error [16];
+  // verilator lint_off UNUSEDSIGNAL
+  // the low 4 bits of the square are dropped
+  logic signed [17:0] error_square [16];
+  // verilator lint_on UNUSEDSIGNAL
+  logic [11:0] square [16];
   logic [7:0]  weight [16];
   logic [15:0] lv_square;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      if (signal[c] >= row_data[16*c +: 8]) begin
-        error[c] = signal[c] - row_data[16*c +: 8];
-      end else begin
-        error[c] = row_data[16*c +: 8] - signal[c];
-      end
+      error[c] = $signed({1'b0, signal[c]}) - $signed({1'b0, row_data[16*c +: 8]});
+      error_square[c] = error[c] * error[c];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      square[c] <= 16'(error[c] * error[c]);
+      square[c] <= error_square[c][15:4];
       weight[c] <= row_data[16*c + 8 +: 8];
     end
     lv_square <= row_lv;
   end
 
   // weighting
-  logic [23:0] product [16];
+  logic [19:0] product [16];
   logic [15:0] lv_product;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      product[c] <= 24'(weight[c] * square[c]);
+      product[c] <= weight[c] * square[c];
     end
     lv_product <= lv_square;
   end
 
   // partial sums, one per macro
-  logic [25:0] partial [4];
+  logic [21:0] partial [4];
   logic [15:0] lv_partial;
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
-      partial[m] <= 26'(product[4*m]) + 26'(product[4*m + 1])
-                  + 26'(product[4*m + 2]) + 26'(product[4*m + 3]);
+      partial[m] <= 22'(product[4*m]) + 22'(product[4*m + 1])
+                  + 22'(product[4*m + 2]) + 22'(product[4*m + 3]);
     end
     lv_partial <= lv_product;
   end
