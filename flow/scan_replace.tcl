@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # Swap each flop for its scan twin under the same name, pins and place.
-# The scan data pin takes the flop's own output until the chains are stitched
-# after global placement; the enable takes scan_en.
+# The enable takes scan_en. The scan data pin stays open until the chains are
+# stitched after global placement, because a placeholder wire there would load
+# the first stage of every synchronizer.
 set count 0
 foreach inst $flops {
   set name [$inst getName]
@@ -45,11 +46,6 @@ foreach inst $flops {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SCE] connect $scan_enable
-  if {[dict exists $nets Q]} {
-    [$scan findITerm SCD] connect [dict get $nets Q]
-  } else {
-    [$scan findITerm SCD] connect [dict get $nets Q_N]
-  }
   incr count
 }
 puts "scan flops: $count replaced"
