@@ -77,6 +77,7 @@ source [file join $flow_dir macros.tcl]
 source [file join $flow_dir pins.tcl]
 
 # Remove rows under the macros and their halos
+# The kit's cells carry their own well ties, so no tap cells are placed.
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # Record the floorplan for its check
