@@ -84,4 +84,8 @@ foreach net_name {VDD VSS} kind {POWER GROUND} {
   }
 }
 
+# Check that every shape and pin of each rail is joined
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 save_stage 3_pdn
