@@ -91,7 +91,7 @@ $(NETLIST): $(BUILD_DIR)/synth.stamp
 	       printf "FIGURE synth_cells %d\nFIGURE synth_cell_area_um2 %.1f\n", cells - macros, area - macro_area; \
 	       printf "FIGURE synth_macros %d\nFIGURE synth_macro_area_um2 %.1f\n", macros, macro_area}' \
 	  $(SYNTH_DIR)/cells.txt > $(BUILD_DIR)/synth_figures.txt
-	@awk '$$1 == "registers" {print "FIGURE synth_registers " $$2} $$1 == "worst" {print "FIGURE synth_worst_slack_ns " $$3}' \
+	@awk '$$1 == "registers" {print "FIGURE synth_registers " $$2}' \
 	  $(SYNTH_DIR)/results.txt >> $(BUILD_DIR)/synth_figures.txt
 	@cat $(BUILD_DIR)/synth_figures.txt
 
