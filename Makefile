@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place picture early check-floorplan clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place picture early check-floorplan ci clean-flow FORCE
 
 all: place
 
@@ -147,6 +147,12 @@ picture: $(BUILD_DIR)/placed.png
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
 	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+
+# Continuous integration: model checks, bench, then the flow as far as it goes
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+	$(MAKE) place early check-floorplan
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth
