@@ -68,6 +68,7 @@ module irkutskel_dpp #(
   logic         mbist_active;
   logic         mbist_flush;
   logic         mbist_run_clear;
+  logic         mbist_start_wait;
   logic [1:0]   mb_group_en;
   logic         mb_men;
   logic         mb_wen;
@@ -247,6 +248,7 @@ module irkutskel_dpp #(
     .tb_done      (tb_done),
     .tb_rdata     (tb_rdata),
     .mbist_active (mbist_active),
+    .take_hold    (mbist_start_wait),
     .seq_idle     (seq_idle),
     .tab_read     (tab_read),
     .tab_write    (tab_write),
@@ -470,6 +472,7 @@ module irkutskel_dpp #(
     .run          (mbist_run),
     .seq_idle     (seq_idle),
     .fmt_idle     (fmt_idle),
+    .start_wait   (mbist_start_wait),
     .mbist_active (mbist_active),
     .flush        (mbist_flush),
     .run_clear    (mbist_run_clear),

@@ -9,6 +9,7 @@ module mbist_ctrl (
   // datapath
   input  logic        seq_idle,
   input  logic        fmt_idle,
+  output logic        start_wait,
   output logic        mbist_active,
   output logic        flush,
   output logic        run_clear,
@@ -78,6 +79,9 @@ module mbist_ctrl (
   // A rise waits while a search or the formatter is busy. One that comes
   // during a test is dropped.
   assign wanted = run_sync & (pending | ~run_prev);
+
+  // hold new searches while a start waits, so that the queue is flushed
+  assign start_wait = (phase == IDLE) & wanted;
 
   // sequence state
   phase_t     phase;

@@ -34,6 +34,7 @@ module pos_seq #(
 
   // MBIST
   input  logic                   mbist_active,
+  input  logic                   take_hold,
   output logic                   seq_idle,
 
   // table command to every bin
@@ -74,7 +75,7 @@ module pos_seq #(
   // take the event when free
   logic take;
 
-  assign take      = ev_valid & ~busy & ~mbist_active;
+  assign take      = ev_valid & ~busy & ~mbist_active & ~take_hold;
   assign ev_take   = take;
   assign norm_load = take;
   assign norm      = ev_norm;
@@ -361,7 +362,8 @@ module pos_seq #(
   end
 
   // Idle only when nothing is in flight and nothing starts in this cycle,
-  // so MBIST can start at the next edge without meeting a search.
-  assign seq_idle = ~busy & ~request & ~ev_valid & ~|bridge_stage & ~res_valid;
+  // so MBIST can start at the next edge without meeting a search. A waiting
+  // event does not count while takes are held for MBIST.
+  assign seq_idle = ~busy & ~request & ~(ev_valid & ~take_hold) & ~|bridge_stage & ~res_valid;
 
 endmodule
