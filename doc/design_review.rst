@@ -105,14 +105,14 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        and the return of the scores make it 10.
      - medium
      - The table counts a 10-cycle loop. The next step's first read shares the
-       cycle that chooses its centre, so the total is 75 cycles.
+       cycle that chooses its centre, so the total is 74 cycles.
      - ``workload`` run latency figure
    * - DR-14
      - A table access pending when an event arrived delayed that event's
        search by one cycle, so latency was 76 or 77 depending on the host.
      - high
      - The slot cycle is taken before every search, pending or not. Latency is
-       always 75 cycles and the sequencer takes 54 cycles an event.
+       always 74 cycles and the sequencer takes 54 cycles an event.
      - ``calib`` and ``workload`` runs: latency constant with table traffic
    * - DR-15
      - A table write replayed after ``rst_n`` went to the page of the reset

@@ -232,23 +232,22 @@ backpressure.
 Latency and throughput
 ----------------------
 
-Latency counts from the ``clk`` edge at which the sample that closes the window
-is on ``adc_data`` to the edge at which ``evt_valid`` rises, for an event that
-finds the sequencer idle and the queue empty. It is the same for every such
-event, because the coincidence unit sorts without a reorder buffer.
+Latency counts the ``clk`` edges from the edge that takes the sample that
+closes the window into ``adc_rx`` to the edge at which ``evt_valid`` rises, for
+an event that finds the sequencer idle and the queue empty. It is the same for
+every such event, because the coincidence unit sorts without a reorder buffer.
 
 ============================================================ ====== =====
 Stage                                                        Cycles Total
 ============================================================ ====== =====
-ADC input register                                           1      1
-last accumulate with the tail subtracted, integral register  4      5
-energy sum over 16 channels                                  2      7
-reciprocal (seed and one Newton step)                        4      11
-normalization, centroid, start crystal                       3      14
-table access slot, taken whether or not an access is pending 1      15
-search: 9 + 8 + 8 reads, 10-cycle loop after each step       53     68
-calibration read, gain multiply, time offset, packing        6      74
-output register                                              1      75
+last accumulate with the tail subtracted, integral register  4      4
+energy sum over 16 channels                                  2      6
+reciprocal (seed and one Newton step)                        4      10
+normalization, centroid, start crystal                       3      13
+table access slot, taken whether or not an access is pending 1      14
+search: 9 + 8 + 8 reads, 10-cycle loop after each step       53     67
+calibration read, gain multiply, time offset, packing        6      73
+output register                                              1      74
 ============================================================ ====== =====
 
 The limit is 80 cycles. The search loop is ten cycles: sequencer address
