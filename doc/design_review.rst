@@ -37,7 +37,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        245 cycles for five searches).
      - medium
      - A table slot cycle precedes every search.
-     - ``queue`` run prints the longest table access wait
+     - ``workload`` run: table reads throughout, longest wait printed as
+       ``table_wait_cycles`` and held under one search
    * - DR-04
      - The bridge under ``rst_n`` alone deadlocked, could raise a runt
        acknowledge during the core reset, and replayed a high-word write with
@@ -46,8 +47,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - The ``clk_reg`` side keeps a synchronized copy of ``rst_n`` that holds
        the request low and clears the acknowledge synchronizer. Window staging
        lives in ``clk_reg``, so every transfer is a whole row or register.
-     - ``resets`` run: ``rst_n`` at its minimum length in every cycle of a
-       window write and read
+     - ``reset_lengths`` run: ``rst_n`` at its minimum length in every cycle of
+       a window write and read
    * - DR-05
      - A search in flight when MBIST started read nothing and sent a wrong
        event, and after MBIST the datapath ran on the test pattern.
@@ -120,7 +121,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - high
      - ``PAGE`` lives in ``clk_reg`` and every table transfer carries its
        page.
-     - ``resets`` run: window write to a nonzero page across ``rst_n``
+     - ``reset_lengths`` run: window writes to page 11 with ``rst_n`` in every
+       cycle of the transfer
    * - DR-16
      - After ``rst_reg_n`` a low acknowledge did not show that the old access
        had finished, so a new request could take the old access's
@@ -143,11 +145,13 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - The copy is synchronized on both edges and used as a synchronous clear.
        ``rst_n`` must stay low 4 ``clk_reg`` cycles.
-     - crossings check at sign-off; ``resets`` run at the minimum length
+     - crossings check at sign-off (not run yet); ``reset_lengths`` run at the
+       minimum length
    * - DR-19
      - A high-word write repeated after ``rst_reg_n`` sent a row with a cleared
        low word.
      - medium
      - After ``rst_reg_n`` the host repeats the whole row operation, low word
        first. The interface document states it.
-     - ``resets`` run: interrupted high-word write repeated as a whole row
+     - ``resets`` run: the row repeated after ``rst_reg_n`` in each of 24
+       ``clk_reg`` cycles of a row write
