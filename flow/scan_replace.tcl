@@ -17,12 +17,34 @@ if {$scan_enable eq "NULL"} {
   error "no scan_en net"
 }
 
+# Find flops clocked on the falling edge, through an inverter on their clock.
+# The kit has no falling-edge scan flop, so these stay plain and out of the chains.
+proc falling_edge {inst} {
+  set clock [[$inst findITerm CLK] getNet]
+  if {$clock eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$clock getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Collect the plain flops first, since replacing them changes the instance list
 set flops {}
+set kept {}
 foreach inst [$block getInsts] {
-  if {[info exists scan_twin([[$inst getMaster] getName])]} {
+  if {![info exists scan_twin([[$inst getMaster] getName])]} continue
+  if {[falling_edge $inst]} {
+    lappend kept $inst
+  } else {
     lappend flops $inst
   }
+}
+foreach inst $kept {
+  puts "kept as a plain flop, falling edge: [$inst getName]"
 }
 
 # Swap each flop for its scan twin under the same name, pins and place.
@@ -50,9 +72,9 @@ foreach inst $flops {
 }
 puts "scan flops: $count replaced"
 
-# Check that no plain flop is left
+# Check that the falling-edge flops are the only plain ones left
 foreach inst [$block getInsts] {
-  if {[info exists scan_twin([[$inst getMaster] getName])]} {
+  if {[info exists scan_twin([[$inst getMaster] getName])] && ![falling_edge $inst]} {
     error "[$inst getName] is still a plain flop"
   }
 }
