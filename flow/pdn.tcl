@@ -5,13 +5,7 @@ load_stage 2_scan
 
 set block [ord::get_db_block]
 
-# Connect cells and macros to the two rails; the macros' array supply is on VDD
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VDD -pin_pattern {^VDD!$} -power
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid: Metal1 rails, TopMetal1 straps north to south over the whole core

@@ -8,10 +8,20 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 
-read_liberty $::env(STDCELL_LIB)
+# Slow corner for setup, fast corner for hold, macros' views in both
+define_corners slow fast
+read_liberty -corner slow $::env(STDCELL_LIB)
 foreach lib $::env(MACRO_LIBS) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
+read_liberty -corner fast $::env(STDCELL_FAST_LIB)
+foreach lib $::env(MACRO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+# Repairs take no clock gates, bus keepers, three-state cells or antenna
+# diodes of their own choosing, nor the double-strength flop the kit bars
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 set build_dir $::env(BUILD_DIR)
 set flow_dir [file dirname [info script]]
@@ -24,12 +34,99 @@ proc dbu {um_value} {
   expr {round($um_value * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# Read a stage's database and its timing views
-proc load_stage {name} {
+# Connect cells and macros to the two rails; the macros' array supply is on VDD
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  global_connect
+}
+
+# Read a stage's database and its timing views. Behind the clock tree the
+# SDC is read with the tree marked built, so that port budgets count from the
+# mean clock arrival, and the clocks are propagated.
+proc load_stage {name {sdc ""}} {
   global build_dir
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
   read_db [file join $build_dir $name.odb]
-  read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $sdc
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Write the clock arrival, early and late, of every register and SRAM clock
+# pin at each corner
+proc write_clock_arrivals {path} {
+  set out [open $path w]
+  puts $out "clock\tcorner\tkind\tpin\tearly_ns\tlate_ns"
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set head "($name ^) r "
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      lappend pins $pin register
+    }
+    foreach pin [get_pins -quiet -hierarchical */A_CLK] {
+      if {[get_property [$pin instance] is_macro]} {
+        lappend pins $pin sram
+      }
+    }
+    foreach {pin kind} $pins {
+      foreach scene [sta::scenes] {
+        with_output_to_variable text [list report_arrival -scene [$scene name] -digits 4 $pin]
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+          puts $out [join [list $name [$scene name] $kind [get_full_name $pin] $early $late] "\t"]
+        }
+      }
+    }
+  }
+  close $out
+}
+
+# Worst slack over the path groups at one corner, setup (max) or hold (min)
+proc worst_slack {path_delay corner} {
+  with_output_to_variable text [list report_checks -path_delay $path_delay -scenes $corner -format slack_only -digits 3]
+  set worst {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line whole slack]} {
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq {}} {
+    error "no slack at corner $corner: $text"
+  }
+  return $worst
+}
+
+# Mean clock arrival, midway between early and late, over the rising-edge
+# registers of a clock at one corner, taking every step-th register
+proc mean_latency {clock corner {step 1}} {
+  set head "($clock ^) r "
+  set sum 0.0
+  set count 0
+  set index 0
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {[incr index] % $step} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "no register arrivals for $clock at $corner"
+  }
+  expr {$sum / $count}
 }
 
 proc save_stage {name} {
