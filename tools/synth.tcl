@@ -39,7 +39,7 @@ if {[llength $gates]} {
 }
 puts "clock gates kept: [llength $gates]"
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt

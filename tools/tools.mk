@@ -14,3 +14,25 @@ EQUIV_VERSION := eqcheck --version
 
 # layout pictures, by the open layout tool
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+# Equivalence of the last netlist to the RTL, with scan held off. The scan
+# outputs leave the reference and a copy of the netlist, since the RTL ties
+# them low. The checker refuses paths through links and inputs beside its job.
+EQUIV_NETLIST ?= $(BUILD_DIR)/route/final.v
+EQUIV_DIR = $(BUILD_DIR)/equiv
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+equiv:
+	test -s $(EQUIV_NETLIST) && test -d $(SYNTH_DIR)/stages
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(DESIGN_TOP) -G ENGINES=$(ENGINES) $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)'))|' \
+	  -e 's|THREADS|$(THREADS)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	  tail -15 run.log; echo "equivalence: exit $$status"; exit $$status
