@@ -1,72 +1,9 @@
 # Placement
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_pdn
+load_stage 4_2_chains
 
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-
-# Repair takes no clock gates, bus keepers or scan flops of its own choosing
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
-
-# Find the read capture register of each macro data pin, in pin order
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
-set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
-set captures {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
-  set pins {}
-  foreach iterm [$macro getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-    set loads [lmap load [[$iterm getNet] getITerms] {
-      if {$load eq $iterm} continue
-      set load
-    }]
-    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend pins [list $x [[lindex $loads 0] getInst]]
-  }
-  lappend captures [list $macro [lsort -integer -index 0 $pins]]
-}
-
-# Hold each capture register beside its pin during global placement, in two
-# rows just outside the halo, so that the read path gets no long wire.
-# The pins stand 11.24 um apart and a scan flop is 16.8 um wide.
-set held {}
-foreach entry $captures {
-  lassign $entry macro pins
-  set box [$macro getBBox]
-  set halo $::env(MACRO_HALO)
-  if {[$macro getOrient] eq "R0"} {
-    set row [expr {floor(([um [$box yMin]] - $halo - [um [$core yMin]]) / $row_height) - 1}]
-    set step -1
-  } else {
-    set row [expr {ceil(([um [$box yMax]] + $halo - [um [$core yMin]]) / $row_height)}]
-    set step 1
-  }
-  set index 0
-  foreach pin $pins {
-    lassign $pin x flop
-    set width [um [[$flop getMaster] getWidth]]
-    set column [expr {round(([um $x] - $width / 2.0 - [um [$core xMin]]) / $site_width)}]
-    set y [expr {[um [$core yMin]] + ($row + $step * ($index % 2)) * $row_height}]
-    $flop setLocation [dbu [expr {[um [$core xMin]] + $column * $site_width}]] [dbu $y]
-    $flop setPlacementStatus FIRM
-    lappend held $flop
-    incr index
-  }
-}
-puts "read capture registers held at their pins: [llength $held]"
-
-# Place globally, timing driven on ideal clocks
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
-
-# Free the capture registers for legalization
-foreach flop $held {
-  $flop setPlacementStatus PLACED
-}
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Buffer long and heavy nets, then repair setup as far as ideal clocks allow
 estimate_parasitics -placement
@@ -76,6 +13,14 @@ repair_timing -setup -max_utilization $::env(REPAIR_MAX_UTILIZATION) -repair_tns
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Check that scan_en reaches its flops through a buffer tree
+set scan_enable [[ord::get_db_block] findNet scan_en]
+set scan_enable_loads [llength [$scan_enable getITerms]]
+puts "scan_en port net drives $scan_enable_loads pins"
+if {$scan_enable_loads > 8} {
+  error "scan_en drives $scan_enable_loads pins from its port, over the fanout limit of 8"
+}
 
 save_stage 4_place
 
