@@ -10,7 +10,8 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn place picture early check-floorplan ci clean-flow FORCE
+.PHONY: all synth floorplan scan pdn chains place cts grt route gds final-picture picture early check-floorplan \
+  flow-gate scan-description own-checks equiv ci signoff clean-flow FORCE
 
 all: place
 
@@ -25,7 +26,9 @@ STDCELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACROS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 MACRO_LEFS := $(foreach m,$(MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(m).lef) $(KIT)/sg13g2_sram/lef/$(m).lef))
 MACRO_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-KIT_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(STDCELL_LIB) $(MACRO_LIBS)
+STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+KIT_VIEWS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(STDCELL_LIB) $(MACRO_LIBS) $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
 
 # Design
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -60,8 +63,18 @@ PLACE_DENSITY ?= 0.60
 REPAIR_MAX_UTILIZATION ?= 75
 REPAIR_TNS ?= 20
 
+# Clock tree and repair settings
+CTS_MAX_SKEW ?= 0.15
+CTS_BALANCE_TOLERANCE ?= 0.05
+HOLD_SLACK_MARGIN ?= 0.1
+SETUP_SLACK_MARGIN ?= 0.1
+
+# Routing settings
+ROUTE_TIME_LIMIT ?= 3600
+
+export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ROUTE_TIME_LIMIT
 export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF STDCELL_LIB \
-  MACRO_LEFS MACRO_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION AREA_GROWTH DIE_ASPECT \
+  MACRO_LEFS MACRO_LIBS STDCELL_FAST_LIB MACRO_FAST_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION AREA_GROWTH DIE_ASPECT \
   DIE_AREA_LIMIT_MM2 SYNTH_AREA_BUDGET_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
   MACRO_HALO NORTH_PIN_SPAN MAX_LOCAL_DENSITY STRAP_WIDTH STRAP_PITCH STRAP_OFFSET PLACE_DENSITY \
   REPAIR_MAX_UTILIZATION REPAIR_TNS
@@ -124,14 +137,93 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.stamp
 
 pdn: $(BUILD_DIR)/3_pdn.odb
 
-# Placement
-$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.def $(SDC_FILES) flow/setup.tcl flow/place.tcl $(KIT_VIEWS),$(PLACE_DENSITY) $(REPAIR_MAX_UTILIZATION) $(REPAIR_TNS))
+# Global placement
+$(BUILD_DIR)/global.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD_DIR)/3_pdn.def $(SDC_FILES) flow/setup.tcl flow/global_place.tcl $(KIT_VIEWS),$(PLACE_DENSITY) $(MACRO_HALO))
+
+$(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/global.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/4_1_global.log flow/global_place.tcl
+
+# Scan chains stitched by location, checked from the stitched DEF
+$(BUILD_DIR)/chains.stamp: $(BUILD_DIR)/4_1_global.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_1_global.def flow/setup.tcl flow/scan_chains.tcl scripts/scan_chains.py $(KIT_VIEWS),)
+
+$(BUILD_DIR)/4_2_chains.odb: $(BUILD_DIR)/chains.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/4_2_chains.log flow/scan_chains.tcl
+	python3 scripts/scan_chains.py --def $(BUILD_DIR)/4_2_chains.def --out $(BUILD_DIR)/scan_chains.json
+
+chains: $(BUILD_DIR)/4_2_chains.odb
+
+# Repair and legal placement
+$(BUILD_DIR)/place.stamp: $(BUILD_DIR)/4_2_chains.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_2_chains.def $(SDC_FILES) flow/setup.tcl flow/place.tcl $(KIT_VIEWS),$(REPAIR_MAX_UTILIZATION) $(REPAIR_TNS))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/4_place.log flow/place.tcl
 
 place: $(BUILD_DIR)/4_place.odb
+
+# Clock trees, then repair in the functional mode at both corners
+$(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/4_place.odb FORCE
+	$(call stamp,$(BUILD_DIR)/4_place.def $(SDC_FILES) flow/setup.tcl flow/cts.tcl $(KIT_VIEWS),$(CTS_MAX_SKEW) $(CTS_BALANCE_TOLERANCE) $(HOLD_SLACK_MARGIN) $(REPAIR_MAX_UTILIZATION))
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/5_cts.log flow/cts.tcl
+
+# Hold repair in the scan modes, where the three clocks are related: shift
+# on the chains, then capture between the clocks
+$(BUILD_DIR)/shift_hold.stamp: $(BUILD_DIR)/5_cts.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_cts.def $(SDC_FILES) flow/setup.tcl flow/test_hold.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN))
+
+$(BUILD_DIR)/5_1_shift_hold.odb: $(BUILD_DIR)/shift_hold.stamp
+	HOLD_MODE=shift HOLD_FROM=5_cts HOLD_TO=5_1_shift_hold \
+	  $(PNR_RUN) -log $(BUILD_DIR)/5_1_shift_hold.log flow/test_hold.tcl
+
+$(BUILD_DIR)/capture_hold.stamp: $(BUILD_DIR)/5_1_shift_hold.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_1_shift_hold.def $(SDC_FILES) flow/setup.tcl flow/test_hold.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN))
+
+$(BUILD_DIR)/5_2_test_hold.odb: $(BUILD_DIR)/capture_hold.stamp
+	HOLD_MODE=capture HOLD_FROM=5_1_shift_hold HOLD_TO=5_2_test_hold \
+	  $(PNR_RUN) -log $(BUILD_DIR)/5_2_test_hold.log flow/test_hold.tcl
+
+cts: $(BUILD_DIR)/5_2_test_hold.odb
+
+# Global route and antenna repair
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_2_test_hold.odb FORCE
+	$(call stamp,$(BUILD_DIR)/5_2_test_hold.def $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/6_1_grt.log flow/global_route.tcl
+
+grt: $(BUILD_DIR)/6_1_grt.odb
+
+# Detailed route, fill, final DEF and netlist
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_1_grt.def $(SDC_FILES) flow/setup.tcl flow/detailed_route.tcl $(KIT_VIEWS),$(ROUTE_TIME_LIMIT))
+
+$(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/6_route.log flow/detailed_route.tcl
+
+route: $(BUILD_DIR)/6_route.odb
+
+# GDS merged with the kit's cell and SRAM layouts
+GDS_RUN := klayout -b
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+$(BUILD_DIR)/route/final.gds: $(BUILD_DIR)/6_route.odb flow/gds.py
+	$(GDS_RUN) -rd def_file=$(BUILD_DIR)/route/final.def -rd out=$@ \
+	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd gds="$(KIT_GDS)" \
+	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -r flow/gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	@! grep -m 5 "Invalid via\|not found" $(BUILD_DIR)/gds.log || { rm -f $@; exit 1; }
+
+gds: $(BUILD_DIR)/route/final.gds
+
+# Picture of the routed layout for the README
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_route.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD_DIR)/route/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.3 \
+	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1
+	convert $@ -strip -colors 32 PNG8:$@
+
+final-picture: $(BUILD_DIR)/final.png
 
 # Constraints and taps on the placed layout
 early: $(BUILD_DIR)/4_place.odb
@@ -148,11 +240,46 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
 	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
 
-# Continuous integration: model checks, bench, then the flow as far as it goes
+# Gate on the routed layout: timing at both corners on extracted wires,
+# constraints, macros, supplies, routes and router DRC against signoff/pending
+$(BUILD_DIR)/reports/route_checks.txt: $(BUILD_DIR)/6_route.odb flow/route_checks.tcl
+	$(PNR_RUN) -log $(BUILD_DIR)/route_checks.log flow/route_checks.tcl
+
+flow-gate: $(BUILD_DIR)/reports/route_checks.txt
+	python3 scripts/check_flow.py --checks $(BUILD_DIR)/reports/route_checks.txt \
+	  --log $(BUILD_DIR)/route_checks.log --drc $(BUILD_DIR)/reports/route_drc.rpt --pending signoff/pending
+
+# Scan-chain description for hand-off, from the final DEF
+scan-description: $(BUILD_DIR)/6_route.odb
+	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out scan/$(DESIGN_TOP)_chains.json
+
+# Checks of the project's own on the final layout; each runs, and any miss fails
+LAYOUT_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+own-checks: $(BUILD_DIR)/reports/route_checks.txt
+	status=0; \
+	python3 scripts/check_area.py --check hold --def $(BUILD_DIR)/route/final.def \
+	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(LAYOUT_LEFS) || status=1; \
+	python3 scripts/check_area.py --check utilization --def $(BUILD_DIR)/route/final.def \
+	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(LAYOUT_LEFS) || status=1; \
+	python3 scripts/check_clocks.py $(BUILD_DIR)/reports/final_clock_arrivals.tsv \
+	  --figures $(BUILD_DIR)/reports/clock_figures.txt || status=1; \
+	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out $(BUILD_DIR)/scan_chains.json || status=1; \
+	exit $$status
+
+# Continuous integration: model checks, bench, the flow through detailed
+# routing with its gate, constraints on the placed layout, and equivalence
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
-	$(MAKE) place early check-floorplan
+	$(MAKE) THREADS=8 route
+	$(MAKE) THREADS=8 flow-gate early check-floorplan equiv
+
+# Whole build from a clean checkout to GDS, then sign-off and the own checks
+signoff:
+	$(MAKE) THREADS=8 gds final-picture
+	$(MAKE) THREADS=8 own-checks; own=$$?; \
+	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full; verdict=$$?; \
+	test $$own -eq 0 -a $$verdict -eq 0
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth

@@ -1,0 +1,108 @@
+# Checks of the routed layout
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_stage 6_route
+set block [ord::get_db_block]
+set record [open [file join $build_dir reports route_checks.txt] w]
+
+proc note {key value} {
+  global record
+  puts $record "$key $value"
+  puts "$key $value"
+}
+
+# Time the extracted layout in the functional mode at both corners
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef [file join $build_dir route final.spef]
+read_spef [file join $build_dir route final.spef]
+foreach corner {slow fast} {
+  note setup_wns_${corner}_ns [worst_slack max $corner]
+  note hold_wns_${corner}_ns [worst_slack min $corner]
+}
+with_output_to_variable text {report_tns -max -digits 3}
+regexp {(-?[0-9.]+)\s*$} [string trim $text] whole tns
+note setup_tns_ns $tns
+
+# Count endpoints that no constraint reaches
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set count 0
+foreach line [split $unconstrained "\n"] {
+  if {[regexp {^\s+\S+/\S+\s*$|^\s+\S+\s*$} $line]} {
+    incr count
+  }
+}
+puts $unconstrained
+note unconstrained_endpoints $count
+
+# Check macros: firm, on the manufacturing grid, R0 or MX, inside the core, apart
+set core [$block getCoreArea]
+set grid [dbu 0.005]
+set boxes {}
+set illegal 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set problems {}
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    lappend problems "status [$inst getPlacementStatus]"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend problems "off the manufacturing grid"
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    lappend problems "orientation [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "outside the core"
+  }
+  foreach other $boxes {
+    lassign $other name x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend problems "overlaps $name"
+    }
+  }
+  lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[llength $problems]} {
+    puts "illegal macro [$inst getName]: [join $problems {, }]"
+    incr illegal
+  }
+}
+note illegal_macros $illegal
+
+# Check that every supply pin is on its rail and both rails are whole
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "supply $net: $message"
+    incr unconnected
+  }
+}
+note unconnected_supplies $unconnected
+
+# Count signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    if {$unrouted < 20} {
+      puts "unrouted net [$net getName]"
+    }
+    incr unrouted
+  }
+}
+note unrouted_nets $unrouted
+
+close $record
+
+# Record every sink's clock arrival on the extracted layout
+write_clock_arrivals [file join $build_dir reports final_clock_arrivals.tsv]
