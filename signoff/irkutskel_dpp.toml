@@ -36,5 +36,64 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the registers after the floorplan and the chains are stitched after global placement"
 
+# Lockup latches that scan stitching adds where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each lockup latch holds the last bit of one clock's segment of a scan chain for half a cycle, so that the next clock cannot race it"
+
+# Crossings, as the specification's table of crossings gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.bridge_req", "u_reg_bridge.bridge_ack", "u_jtag_tap.mbist_run", "u_mbist.done", "u_mbist.mbist_active"]
+reason = "bridge request and acknowledge levels, MBIST run level into clk, and MBIST busy and done levels into tck, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.bridge_write", "u_reg_port.bridge_wdata", "u_reg_port.bridge_table", "u_reg_port.bridge_page", "u_reg_port.bridge_addr"]
+to = ["u_reg_bridge.access_write", "u_reg_bridge.access_wdata", "u_reg_bridge.access_table", "u_reg_bridge.access_page", "u_reg_bridge.access_addr"]
+reason = "bridge payload, held stable while the request level is high and loaded behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.bridge_rdata"]
+to = ["u_reg_port.held_high", "u_reg_port.reg_rdata"]
+reason = "read data, held stable while the acknowledge level is high and loaded behind its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.first_page", "u_mbist.fail_mask", "u_mbist.first_addr"]
+to = ["u_jtag_tap.held_page", "u_jtag_tap.held_mask", "u_jtag_tap.held_addr"]
+reason = "MBIST pass/fail, fail mask and first failing address, held stable while done is high and loaded behind the done synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n", "rst_reg_n", "u_core_reset.second_stage"]
+reason = "rst_n and rst_reg_n assert at once and release through their reset synchronizers; the core reset copy reaches clk_reg through core_sync"
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["trst_n"]
+reason = "1149.1 TAP reset, asynchronous to tck by the standard; TMS is held high while it releases, so the TAP stays in Test-Logic-Reset"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture", "tap"]
+from = ["rst_n", "rst_reg_n", "trst_n"]
+reason = "with test_mode high the reset synchronizers are bypassed and the tester drives the resets directly, with the clocks stopped"
+
+# The kit's extra rules run on one core and take over an hour at this size,
+# as they would be left out at a release of over 10,000 cells
+[decks]
+extra_rules = false
+
 [power]
 mode = "func"
+# The six TopMetal1 taps of each rail that the grid stage places, three on the
+# north edge and three on the south, at the middle of each 5 um tap
+sources.VDD = [["TopMetal1", 515.08, 2.5], ["TopMetal1", 1649.08, 2.5], ["TopMetal1", 2707.48, 2.5],
+               ["TopMetal1", 515.08, 2042.48], ["TopMetal1", 1649.08, 2042.48], ["TopMetal1", 2707.48, 2042.48]]
+sources.VSS = [["TopMetal1", 552.88, 2.5], ["TopMetal1", 1611.28, 2.5], ["TopMetal1", 2745.28, 2.5],
+               ["TopMetal1", 552.88, 2042.48], ["TopMetal1", 1611.28, 2042.48], ["TopMetal1", 2745.28, 2042.48]]
