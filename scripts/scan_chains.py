@@ -115,28 +115,33 @@ def main():
     print(f"scan chains: {len(scan_flops)} scan flops")
 
     # Next scan element from a net: an SCD pin, a lockup latch or a scan_out
-    # port, through buffers that repair may have added
+    # port, through the buffers and inverter pairs that repair may have added,
+    # with the count of inversions on the way
     def next_element(net):
         found = []
-        queue = [net]
+        queue = [(net, 0)]
         visited = set()
         while queue:
-            current = queue.pop()
+            current, parity = queue.pop()
             if current in visited:
                 continue
             visited.add(current)
             if current in ports_of_net and ports_of_net[current].startswith("scan_out"):
-                found.append(("port", ports_of_net[current]))
+                found.append(("port", ports_of_net[current], parity))
             for inst, pin in net_pins.get(current, []):
                 master = masters.get(inst, "")
                 if pin == "SCD" and SCAN_FLOP.match(master):
-                    found.append(("flop", inst))
+                    found.append(("flop", inst, parity))
                 elif pin == "D" and master == LOCKUP:
-                    found.append(("lockup", inst))
+                    found.append(("lockup", inst, parity))
                 elif pin == "A" and PASS_THROUGH.match(master):
                     out = pin_net.get((inst, "X"))
                     if out:
-                        queue.append(out)
+                        queue.append((out, parity))
+                elif pin == "A" and INVERTER.match(master):
+                    out = pin_net.get((inst, "Y"))
+                    if out:
+                        queue.append((out, parity ^ 1))
         return found
 
     chains = []
@@ -150,11 +155,14 @@ def main():
         segments = []
         lockups = []
         ending = None
+        inverted = []
         while True:
             found = next_element(net)
             if len(found) != 1:
                 fail(f"chain {index} forks or stops after {cells[-1] if cells else scan_in}: {found}")
-            kind, name = found[0]
+            kind, name, parity = found[0]
+            if parity:
+                inverted.append(unescape(name))
             if kind == "port":
                 ending = name
                 break
@@ -187,7 +195,7 @@ def main():
         print(f"scan chains: chain {index:2d} {len(cells)} flops, clocks "
               f"{' '.join(s['clock'] for s in segments)}, {len(lockups)} lockup latches")
         chains.append({"index": index, "scan_in": scan_in, "scan_out": ending, "length": len(cells),
-                       "segments": segments, "lockup_latches": lockups,
+                       "segments": segments, "lockup_latches": lockups, "inverted_inputs": inverted,
                        "cells": [unescape(cell) for cell in cells]})
 
     # Every scan flop in one chain, the TAP and register port flops on their chains
