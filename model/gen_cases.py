@@ -238,12 +238,115 @@ def case_calib():
     return write_case("calib", description, writes, pages, samples)
 
 
+TRIGGER_THRESHOLDS = [600 + 40 * c for c in range(model.CHANNELS)]
+
+
+def leading_edges(settings, samples, plan):
+    """Set each planned leading edge to its signals a and b, in place.
+
+    plan maps the trigger sample n0 to (channel, a, b). Channel c gets the signal a on
+    n0 - 1 and b on n0, and every lower channel is held at its threshold on n0, so that
+    c is the trigger channel. The baselines come from the model's own front end.
+    """
+    front_end = model.FrontEnd(settings)
+    for n, sample in enumerate(samples):
+        baselines = [value >> 4 for value in front_end.baseline]
+        if n + 1 in plan:
+            channel, a, _ = plan[n + 1]
+            sample[channel] = baselines[channel] + a
+        if n in plan:
+            channel, _, b = plan[n]
+            sample[channel] = baselines[channel] + b
+            for lower in range(channel):
+                ceiling = baselines[lower] + settings.thresh[lower]
+                sample[lower] = min(int(sample[lower]), ceiling)
+        front_end.step(sample.tolist())
+
+
+def edge_signals(settings, samples):
+    """The signals a and b of the leading-edge fit of every window, by first sample."""
+    front_end = model.FrontEnd(settings)
+    signals = {}
+    for n, sample in enumerate(samples):
+        before = list(front_end.previous_signal)
+        front_end.step(sample)
+        if front_end.remaining and front_end.first == n:
+            trigger = front_end.trigger
+            signals[n] = (before[trigger], front_end.previous_signal[trigger])
+    return signals
+
+
+def case_trigger():
+    detector = Detector(window=16)
+    rng = np.random.default_rng(606)
+    writes = standard_settings(detector, EMIN)
+    writes = [(address, TRIGGER_THRESHOLDS[address - 0x010] if 0x010 <= address < 0x020 else data)
+              for address, data in writes]
+    settings = model.Settings.from_writes(writes)
+    reference = settings.ref_edge
+
+    # each channel in turn, with a photopeak gamma under its own SiPM
+    spacing = 100
+    rounds = 8
+    gammas = []
+    plan = {}
+    for turn in range(rounds * model.CHANNELS):
+        channel = turn % model.CHANNELS
+        first = START + spacing * turn
+        row = 4 * (channel // 4) + int(rng.integers(4))
+        col = 4 * (channel % 4) + int(rng.integers(4))
+        gammas.append(Gamma(first - 0.5, 16 * row + col, draw_depth(detector, rng), 511.0))
+
+        # a at the lower or upper bound of a random phase, so that one count moves it
+        threshold = TRIGGER_THRESHOLDS[channel]
+        phase = int(rng.integers(16))
+        high = min(3000, threshold * 4096 // reference[min(phase, 14)])
+        b = int(rng.integers(threshold + 1, high + 1))
+        low_a = -(-reference[phase - 1] * b // 4096) if phase > 0 else 0
+        high_a = -(-reference[phase] * b // 4096) - 1 if phase < 15 else threshold
+        a = min(threshold, low_a if (turn // model.CHANNELS) % 2 else high_a)
+        plan[first] = (channel, a, b)
+
+    samples = render(detector, gammas, START + spacing * len(gammas) + TAIL_OUT, rng, RAMP)
+    leading_edges(settings, samples, plan)
+    result = model.run(settings, make_tables(detector), samples.tolist())
+
+    # which channel triggered each planned window, and its phase
+    signals = edge_signals(settings, samples.tolist())
+    by_channel = {channel: [] for channel in range(model.CHANNELS)}
+    for event in result.sent:
+        window = event.window
+        if window.first in plan and plan[window.first][0] == window.trigger:
+            by_channel[window.trigger].append(window.phase)
+    notes = ["Trigger channel  events  phases"]
+    for channel, phases in by_channel.items():
+        notes.append(f"  {channel:2d}             {len(phases):2d}      "
+                     f"{' '.join(str(p) for p in sorted(set(phases)))}")
+    planned = sum(len(phases) for phases in by_channel.values())
+    moved = sum(1 for first, (a, b) in signals.items() if first in plan
+                for bit in range(12) if model.fine_phase(max(0, a), (b ^ 1 << bit) & 0xFFF, reference)
+                != model.fine_phase(max(0, a), b, reference))
+    notes.append(f"{planned} of {len(plan)} planned windows sent from their channel; "
+                 f"{moved} single-bit changes of b move a phase")
+    description = (
+        "Photopeak gammas 100 samples apart under each SiPM in turn, channel 0 to 15,\n"
+        "eight rounds. THRESH_c is 600 + 40 c. On the sample before the trigger the\n"
+        "trigger channel holds a chosen signal a at or below its threshold, and on the\n"
+        "trigger sample a chosen signal b above it, with every lower channel held at its\n"
+        "threshold, so the channel under the gamma is the trigger channel. a sits at the\n"
+        "lower or the upper bound of a random fine phase for b.")
+    write_case("trigger", description, writes, make_tables(detector), samples, notes)
+    print(f"trigger: {planned} of {len(plan)} planned windows from their channel")
+    return result
+
+
 CASE_FUNCTIONS = {
     "workload": case_workload,
     "edges": case_edges,
     "pileup": case_pileup,
     "queue": case_queue,
     "calib": case_calib,
+    "trigger": case_trigger,
 }
 
 

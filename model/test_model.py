@@ -328,7 +328,7 @@ def test_positions():
 
 # Committed cases against the model
 
-CASE_NAMES = ["workload", "edges", "pileup", "queue", "calib"]
+CASE_NAMES = ["workload", "edges", "pileup", "queue", "calib", "trigger"]
 
 
 def check_case(directory, expected):
@@ -347,6 +347,27 @@ def test_case_files(name):
         corrupted = list(expected)
         corrupted[1] ^= 1 << 37
         must_fail(check_case, directory, corrupted)
+
+
+# Every channel is the trigger channel
+
+def check_trigger_channels(events):
+    counts = [0] * model.CHANNELS
+    phases = [set() for _ in range(model.CHANNELS)]
+    for event in events:
+        counts[event.window.trigger] += 1
+        phases[event.window.trigger].add(event.window.phase)
+    for channel in range(model.CHANNELS):
+        assert counts[channel] >= 6, f"channel {channel} triggers {counts[channel]} sent events"
+        assert len(phases[channel]) >= 4, f"channel {channel} gives phases {sorted(phases[channel])}"
+    assert set().union(*phases) == set(range(16))
+
+
+def test_trigger_channels():
+    result = model.run_case(CASES / "trigger")
+    check_trigger_channels(result.sent)
+    must_fail(check_trigger_channels, [event for event in result.sent if event.window.trigger != 15])
+    must_fail(check_trigger_channels, model.run_case(CASES / "edges").sent)
 
 
 def test_file_formats():
