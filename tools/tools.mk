@@ -12,6 +12,17 @@ PNR_RUN = laypnr -exit -no_splash -threads $(THREADS)
 SIM_VERSION := poppy --version
 EQUIV_VERSION := eqcheck --version
 
+# Four-state simulation of the RTL and of netlists, cells without delays
+SIM_RUN = poppy sim --threads $(THREADS) --timescale 1ns/1ps -nospecify
+# Registers from a random start, for benches that need a known state
+SIM_RANDOM_START = -initreg random:1
+# SAIF of a window; the scripts fill in the file, the scope and the start in ps
+SIM_ACTIVITY = --activity {file} --activity-scope {scope} --activity-from {from_ps}
+
+# Power of a window and Verilog of a DEF, by the open timing tool. The two
+# windows of the MBIST power check run side by side, two threads each.
+POWER_RUN = openroad -exit -no_splash -threads 2
+
 # layout pictures, by the open layout tool
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
