@@ -74,6 +74,7 @@
       "+test=calib_sweep",
       "+test=mbist",
       "+test=mbist_traffic",
+      "+test=mbist_sweep",
       "+test=regs",
       "+test=tap",
       "+test=resets",
