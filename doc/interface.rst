@@ -178,7 +178,7 @@ TAP
 ---
 
 The instruction register is 4 bits and captures 0b0001. After Test-Logic-Reset
-it holds IDCODE.
+it holds IDCODE. ``tdo`` is 0 outside the Shift-IR and Shift-DR states.
 
 ============ ====== ====== ==================================================
 Instruction  Code   Length Data register

@@ -221,7 +221,13 @@ module jtag_tap (
     if (!trst_n) begin
       tdo_stage <= 1'b0;
     end else begin
-      tdo_stage <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      if (state == SHIFT_IR) begin
+        tdo_stage <= ir_shift[0];
+      end else if (state == SHIFT_DR) begin
+        tdo_stage <= dr_shift[0];
+      end else begin
+        tdo_stage <= 1'b0;
+      end
     end
   end
 
