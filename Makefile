@@ -266,18 +266,53 @@ own-checks: $(BUILD_DIR)/reports/route_checks.txt
 	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out $(BUILD_DIR)/scan_chains.json || status=1; \
 	exit $$status
 
+# Netlist simulations: reset from X, scan shift, MBIST and its power
+SIM_NETLIST ?= $(BUILD_DIR)/route/final.v
+SIM_DIR := build/sim
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.json
+SIM_SPEF ?= $(if $(filter $(BUILD_DIR)/route/final.v,$(SIM_NETLIST)),$(BUILD_DIR)/route/final.spef)
+TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SIM_ARGS = --netlist $(SIM_NETLIST) --layout-tool "$(POWER_RUN)" --build $(SIM_DIR)
+.PHONY: sim-reset sim-scan sim-mbist sim-mbist-power sim-checks
+
+sim-reset:
+	status=0; \
+	python3 scripts/sim/reset_check.py --rtl --simulator "$(SIM_RUN)" --build $(SIM_DIR) || status=1; \
+	python3 scripts/sim/reset_check.py $(SIM_ARGS) --simulator "$(SIM_RUN)" || status=1; \
+	exit $$status
+
+sim-scan:
+	python3 scripts/sim/scan_shift.py $(SIM_ARGS) --chains $(SCAN_CHAINS) --simulator "$(SIM_RUN)"
+
+sim-mbist:
+	python3 scripts/sim/mbist_sim.py $(SIM_ARGS) --simulator "$(SIM_RUN) $(SIM_RANDOM_START)" \
+	  --activity-options "$(SIM_ACTIVITY)" --saif $(SIM_DIR)/mbist.saif
+
+sim-mbist-power: sim-mbist
+	python3 scripts/sim/mbist_power.py $(SIM_ARGS) --mbist-saif $(SIM_DIR)/mbist.saif \
+	  --simulator "$(SIM_RUN) $(SIM_RANDOM_START)" --activity-options "$(SIM_ACTIVITY)" \
+	  --power-tool "$(POWER_RUN)" --libs $(TYP_LIBS) $(if $(SIM_SPEF),--spef $(SIM_SPEF))
+
+sim-checks:
+	status=0; \
+	$(MAKE) sim-reset || status=1; \
+	$(MAKE) sim-scan || status=1; \
+	$(MAKE) sim-mbist-power || status=1; \
+	exit $$status
+
 # Continuous integration: model checks, bench, the flow through detailed
 # routing with its gate, constraints on the placed layout, and equivalence
 ci:
 	python3 -m pytest -q model
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan equiv
 
 # Whole build from a clean checkout to GDS, then sign-off and the own checks
 signoff:
 	$(MAKE) THREADS=8 gds final-picture
-	$(MAKE) THREADS=8 own-checks; own=$$?; \
+	$(MAKE) -k THREADS=8 own-checks sim-checks; own=$$?; \
 	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full; verdict=$$?; \
 	test $$own -eq 0 -a $$verdict -eq 0
 
