@@ -4,5 +4,6 @@ synth_2,2026-12-23,697d527,synthesis,,,,,,2014716,"154,822 cells; normalization 
 synth_3,2026-12-23,795c556,synthesis,,,,,,1875396,"142,024 cells; signed square, score keeps 12 bits of the square"
 place_1,2026-12-23,73c229d,placement,0.107,0.000,,0,,2171000,"ideal clocks, slow corner, scan flops, 5% OCV; 0.7% of the die above 100% routing demand"
 cts_1,2026-12-23,863759c,clock tree,-0.491,-3.770,0.100,,,2236302,"test clocks 1.3 ns ahead of clk; scan-mode hold delay broke functional setup"
-route_1,2026-12-23,fb5f666,detailed route,-0.039,-0.039,0.038,0,0,2250000,"extracted wires 0.09 ns slower than the global-route estimate"
+route_1,2026-12-23,fb5f666,detailed route,-0.039,-0.039,0.038,0,0,,"extracted wires 0.09 ns slower than the global-route estimate"
 route_2,2026-12-23,ec2650f,GDS,0.037,0.000,0.034,0,0,2250585,"setup margin 0.1 ns at global route; 162,645 cells, 59.35% utilization, hold buffers 1.28%"
+signoff_1,2026-12-23,2e8e156,sign-off,-0.316,-0.677,0.056,0,0,2250585,"SIGNOFF FAIL: setup at slow with 1.12x wire capacitance, 21 unbuffered ports, workload clk_reg at 8 ns, mutants 80%; DRC, LVS, antenna, crossings, equiv met"
