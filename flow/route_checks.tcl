@@ -13,9 +13,15 @@ proc note {key value} {
 }
 
 # Time the extracted layout in the functional mode at both corners
+# The rules are nominal; each corner reads them with its capacitance scaled
+# as sign-off does, 1.12 at slow and 0.88 at fast
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef [file join $build_dir route final.spef]
-read_spef [file join $build_dir route final.spef]
+set spef [file join $build_dir route final.spef]
+write_spef $spef
+foreach corner {slow fast} scale {1.12 0.88} {
+  exec python3 scripts/scale_spef.py $spef $spef.$corner $scale >@ stdout
+  read_spef -corner $corner $spef.$corner
+}
 foreach corner {slow fast} {
   note setup_wns_${corner}_ns [worst_slack max $corner]
   note hold_wns_${corner}_ns [worst_slack min $corner]

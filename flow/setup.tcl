@@ -44,6 +44,27 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Give each corner the wire capacitance that sign-off extracts there: the
+# platform's nominal values times 1.12 at the slow corner and 0.88 at the
+# fast one. Without it, long wires that met on nominal values missed by up
+# to 0.35 ns at sign-off.
+proc scale_corner_rc {} {
+  set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $rc_file] "\n"]
+  close $rc_file
+  foreach corner {slow fast} scale {1.12 0.88} {
+    foreach line $lines {
+      if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
+      set words [regexp -inline -all {\S+} $line]
+      set at [lsearch -exact $words -capacitance]
+      if {$at >= 0} {
+        lset words [expr {$at + 1}] [expr {[lindex $words [expr {$at + 1}]] * $scale}]
+      }
+      {*}$words -corner $corner
+    }
+  }
+}
+
 # Read a stage's database and its timing views. Behind the clock tree the
 # SDC is read with the tree marked built, so that port budgets count from the
 # mean clock arrival, and the clocks are propagated.
@@ -54,6 +75,7 @@ proc load_stage {name {sdc ""}} {
   }
   read_db [file join $build_dir $name.odb]
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_corner_rc
   read_sdc $sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
