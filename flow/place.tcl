@@ -5,6 +5,32 @@ load_stage 4_2_chains
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# Put a buffer on every port, so that no port meets logic directly. Inputs
+# under case analysis are skipped by buffer_ports and get one each here;
+# clock ports are left to the tree.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct && [llength [$net getITerms]]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    puts "input [$bterm getName]: buffer added"
+  }
+}
+
 # Buffer long and heavy nets, then repair setup as far as ideal clocks allow
 estimate_parasitics -placement
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
