@@ -66,17 +66,30 @@ foreach inst [$block getInsts] {
 set total [llength $flops]
 puts "scan flops: $total"
 
-# Keep each synchronizer's first stage directly ahead of its second stage, so
-# that the first stage feeds only the next flop and never ends a chain
+# Keep each synchronizer's first stage directly ahead of its second stage,
+# found through any buffer that placement put between them, so that the first
+# stage feeds only the next flop and never ends a chain
 set units {}
 set paired {}
 foreach inst $flops {
   if {![string match *first_stage* [$inst getName]]} continue
   set next {}
-  foreach iterm [[output_net $inst Q] getITerms] {
-    set load [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [$load findITerm SCD] ne "NULL"} {
-      lappend next $load
+  set nets [list [output_net $inst Q]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "D" && [$load findITerm SCD] ne "NULL"} {
+        lappend next $load
+      } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        foreach out {X Y} {
+          if {[$load findITerm $out] ne "NULL" && [[$load findITerm $out] getNet] ne "NULL"} {
+            lappend nets [[$load findITerm $out] getNet]
+          }
+        }
+      }
     }
   }
   if {[llength $next] != 1} {
