@@ -74,7 +74,7 @@ normalized signal ``n_c`` 8      ``E_c / E`` times 256, limited to 255
 mean ``mu``               8      same scale as ``n_c``
 inverse variance ``w``    8      weight, larger for a sharper distribution
 log term ``LV``           16     log-variance term of one crystal and depth
-score ``L``               29     ``LV + sum of w ((n - mu)**2 >> 4)``
+score ``L``               24     ``LV + sum of w min(|n - mu|, 63)**2``, carried in 29 bits
 time ``t``                24     ADC samples times 16 (1/16 sample units), wraps
 ========================= ====== ====================================================
 
@@ -197,10 +197,13 @@ address. Bin ``d`` macro ``m`` (``m`` 0 to 3) holds channels ``4m`` to
 inverse variance in bits ``16j + 15 .. 16j + 8``. The 256x16 of bin ``d``
 holds ``LV``. Engine ``d`` computes::
 
-   L_d = LV_d + sum over c of w_cd * ((n_c - mu_cd)**2 >> 4)
+   L_d = LV_d + sum over c of w_cd * min(|n_c - mu_cd|, 63)**2
 
-The square keeps its upper 12 bits, which is as fine as the 8-bit weights can
-use.
+The error is limited to 63 before it is squared, so the square fits 12 bits
+and keeps its full resolution near the best candidates, where the ranking is
+decided. A channel that misses by more than 63 adds the same penalty however
+far it misses. ``L`` is at most ``65535 + 16 x 255 x 3969``, which fits 24
+bits.
 
 The best candidate of a step has the lowest ``L``; among equal scores the
 lower depth bin wins, then the lower ``k``. In the second and third steps the

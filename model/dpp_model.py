@@ -174,7 +174,7 @@ def scores(pages, normalized, address):
             word = pages[4 * depth + c // 4][address] >> (16 * (c % 4))
             mean = word & 0xFF
             weight = (word >> 8) & 0xFF
-            total += weight * (((n - mean) ** 2) >> 4)
+            total += weight * min(abs(n - mean), 63) ** 2
         result.append(total)
     return result
 

@@ -222,8 +222,10 @@ def test_scores_use_weights_and_means():
     pages[16 + 2][0x42] = 7
     normalized = [0] * 16
     normalized[6] = 90
-    # (90 - 100)**2 = 100 keeps 100 >> 4 = 6
-    assert model.scores(pages, normalized, 0x42) == [0, 0, 7 + 3 * 6, 0]
+    # an error of 10 squares to 100; the error is limited to 63 before the square
+    assert model.scores(pages, normalized, 0x42) == [0, 0, 7 + 3 * 100, 0]
+    normalized[6] = 200
+    assert model.scores(pages, normalized, 0x42) == [0, 0, 7 + 3 * 63 * 63, 0]
 
 
 # Event word

@@ -31,12 +31,13 @@ module lk_engine (
   end
 
   // squared error
-  // The difference is squared as a signed 9-bit number, which needs no
-  // compare, and the square keeps its upper 12 bits.
+  // The error is limited to 63 before it is squared, so that errors near the
+  // best candidate keep their full resolution in 12 bits.
   logic signed [8:0]  error [16];
+  logic signed [6:0]  error_limited [16];
   // verilator lint_off UNUSEDSIGNAL
-  // the low 4 bits of the square are dropped
-  logic signed [17:0] error_square [16];
+  // the square of a 7-bit error needs only 12 bits
+  logic signed [13:0] error_square [16];
   // verilator lint_on UNUSEDSIGNAL
   logic [11:0] square [16];
   logic [7:0]  weight [16];
@@ -45,13 +46,20 @@ module lk_engine (
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       error[c] = $signed({1'b0, signal[c]}) - $signed({1'b0, row_data[16*c +: 8]});
-      error_square[c] = error[c] * error[c];
+      if (error[c] > 9'sd63) begin
+        error_limited[c] = 7'sd63;
+      end else if (error[c] < -9'sd63) begin
+        error_limited[c] = -7'sd63;
+      end else begin
+        error_limited[c] = error[c][6:0];
+      end
+      error_square[c] = error_limited[c] * error_limited[c];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 16; c++) begin
-      square[c] <= error_square[c][15:4];
+      square[c] <= error_square[c][11:0];
       weight[c] <= row_data[16*c + 8 +: 8];
     end
     lv_square <= row_lv;
