@@ -3,7 +3,8 @@ Irkutskel-DPP design review
 
 The plan was read against the requirements by reviewers who had no part in
 it. They worked concrete cases through the plan and recomputed its budgets.
-A second reading of the plan added the cases DR-14 to DR-19. Each row gives the
+A second reading of the plan added the cases DR-14 to DR-19, and a review of
+the changes made during implementation added DR-20 to DR-26. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -155,3 +156,55 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        first. The interface document states it.
      - ``resets`` run: the row repeated after ``rst_reg_n`` in each of 24
        ``clk_reg`` cycles of a row write
+   * - DR-20
+     - The score kept the upper 12 bits of the square, so every error up to 3
+       scored 0. With weights of 200, a bin off by 3 in all channels (exact
+       29,800) beat a bin that matched (1,200).
+     - medium
+     - The error is limited to 63 and squared exactly. Over 600 clean events
+       the model finds the generating crystal in 558, against 544 with the
+       shifted square and 561 with the exact one.
+     - model test of positions; ``cases`` run against the regenerated cases
+   * - DR-21
+     - With the datapath clocks gated during MBIST, an event inside the event
+       builder's pipeline could freeze and leave after the test, searched
+       against the test pattern.
+     - medium
+     - None needed in the design: the flush in the first cycle of the test
+       drops the open window and every event in the pipeline and counts them,
+       two cycles before the clocks stop. The specification now says so.
+     - ``mbist_sweep`` run: windows closing around the start never give a word
+   * - DR-22
+     - ``rst_n`` after a failed self-test lost the promised result.
+     - medium
+     - The TAP holds the result; ``done`` follows the core and reads 0 after
+       ``rst_n``. The interface states it.
+     - ``mbist`` run checks aborted and the held fields after ``rst_n``
+   * - DR-23
+     - An acknowledge raised just before ``rst_n`` could look like a runt, and
+       the specification still said ``reg_ack`` stays low during the reset.
+     - low
+     - An acknowledge once high stays high with its data until ``reg_req``
+       falls. The specification and the interface agree.
+     - register port unit bench: ``rst_n`` in every clk cycle of a transfer
+   * - DR-24
+     - The state of ``PAGE`` after ``rst_n`` alone was not stated, so a
+       replayed row could land in either of two pages.
+     - low
+     - ``PAGE``, the staged low word and the held high word keep their values
+       across ``rst_n``. The interface states it.
+     - ``reset_lengths`` run: page 11 kept across ``rst_n``
+   * - DR-25
+     - ``tdo`` has no enable output, where 1149.1 asks for high impedance
+       outside the shift states.
+     - low
+     - None in the block: the port list is fixed. ``tdo`` is 0 outside the
+       shift states and after ``trst_n``, and the integration notes give the
+       pad's enable to the chip.
+     - ``tap`` run; four-state reset check
+   * - DR-26
+     - The fine-phase search never reads ``REF_EDGE_15``, so its register
+       served no function.
+     - low
+     - The table has 15 entries; 0x04F is unlisted and reads 0.
+     - ``regs`` run and the register port unit bench

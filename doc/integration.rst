@@ -72,7 +72,9 @@ Test
 clock ports take one 50 MHz clock. Sixteen scan chains run from ``scan_in[i]``
 to ``scan_out[i]``. The memory self-test is started and read through the TAP,
 with the instructions listed in *Irkutskel-DPP interface*, section TAP. The
-manufacturer field of IDCODE is 0 and must be set for the chip.
+manufacturer field of IDCODE is 0 and must be set for the chip. ``tdo`` has
+no enable output and is driven 0 outside the shift states, so the chip's TDO
+pad takes its enable from the chip's own TAP state or stays enabled.
 
 Hand-off views
 --------------

@@ -99,7 +99,9 @@ Address   Name           Access Reset        Fields
 0x030+c   TAIL_GAIN_c    RW     0            bits 15..0: tail amplitude per unit of
                                              energy, in 1/65536
 0x040+k   REF_EDGE_k     RW     256k + 255   bits 11..0: reference leading edge
-                                             at phase ``k`` (0 to 15)
+                                             at phase ``k`` (0 to 14); 0x04F is
+                                             unlisted, because the fit never
+                                             reads a sixteenth phase
 0x0FF     PAGE           RW     0            bits 4..0: macro shown in the window
 0x800+2r  ROW_LOW_r      RW                  bits 31..0 of row ``r`` of the page
 0x801+2r  ROW_HIGH_r     RW                  bits 63..32 of row ``r`` of the page
@@ -128,7 +130,9 @@ Read
    returns the held word. Bits beyond a macro's width read 0.
 
 While MBIST runs a table transfer is acknowledged without effect, reads 0 and
-sets ``STATUS.table_busy``.
+sets ``STATUS.table_busy``. A ``ROW_LOW`` read then also holds a high word of 0.
+``PAGE``, the staged low word and the held high word keep their values across
+``rst_n`` alone.
 
 Requests that meet on one resource
 ----------------------------------
@@ -178,7 +182,11 @@ TAP
 ---
 
 The instruction register is 4 bits and captures 0b0001. After Test-Logic-Reset
-it holds IDCODE. ``tdo`` is 0 outside the Shift-IR and Shift-DR states.
+it holds IDCODE. ``tdo`` is 0 outside the Shift-IR and Shift-DR states, and
+``trst_n`` clears it. The block has no enable output for ``tdo``, so the chip's
+TDO pad must either stay enabled or take its enable from the TAP state of a
+chip-level controller, which 1149.1 asks to be high impedance outside the
+shift states.
 
 ============ ====== ====== ==================================================
 Instruction  Code   Length Data register
@@ -206,6 +214,8 @@ Bits    Field
 39..38  0
 ======= ==============================================================
 
-``done``, ``fail``, the fail bits and the first failure are held from the end
-of a test until the next test starts. A test is started by writing 1 to
+``fail``, the fail bits and the first failure are held in the TAP from the end
+of a test until the next test starts. ``done`` follows the core, so it reads 0
+after ``rst_n`` while the rest of the result stays held. A test that ``rst_n``
+cuts short reads ``aborted`` with ``done`` 0. A test is started by writing 1 to
 MBIST_CTRL after it was 0. It takes about 8,200 ``clk`` cycles.

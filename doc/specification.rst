@@ -108,7 +108,7 @@ Tail model
 Leading-edge fit
    At the first sample of a window (``n0``) the trigger channel's signals
    ``a = clamp(s(n0-1), 0, 4095)`` and ``b = clamp(s(n0), 0, 4095)`` go
-   through a binary search against the reference edge table ``REF_EDGE[0..15]`` (12-bit,
+   through a binary search against the reference edge table ``REF_EDGE[0..14]`` (12-bit,
    rising)::
 
       f = 0
@@ -319,13 +319,17 @@ With ``test_mode`` high every reset synchronizer is bypassed, so the tester
 drives the resets directly.
 
 ``rst_n`` alone clears the datapath, the queue, the settings and counters, the
-table arbiter and MBIST. The tables keep their contents. Its copy in the
-``clk_reg`` domain holds the bridge request low and clears the acknowledge
-synchronizer, so ``reg_ack`` stays low while the core is in reset. An access
+table arbiter and MBIST. The tables keep their contents, and so do ``PAGE``,
+the staged low word and the held high word, which live in ``clk_reg``. Its
+copy in the ``clk_reg`` domain holds the bridge request low and blocks the
+acknowledge, so from the third ``clk_reg`` edge of the reset ``reg_ack`` stays
+low. An acknowledge that rose before that, for an access finished before the
+reset, stays high with its data until ``reg_req`` falls. An access
 pending in ``clk_reg`` is issued again after release and performed then. The
 copy reaches ``clk_reg`` through two stages on both edges, so ``rst_n`` must
 stay low for 4 ``clk_reg`` cycles to be seen there. A self-test in progress is
-cut short and reported as aborted. ``rst_n`` never starts a self-test.
+cut short and reported as aborted. ``rst_n`` never starts a self-test. The
+TAP keeps its copy of the last result, but ``done`` reads 0 after ``rst_n``.
 
 ``rst_reg_n`` alone clears the port's handshake, the page register and the
 staged words. After release the ``clk_reg`` side holds its request low for 16
@@ -338,8 +342,8 @@ low word first, or a read from the low word).
 ``trst_n`` alone resets the TAP to Test-Logic-Reset with IDCODE selected. It
 does not stop a running self-test, and the MBIST run level keeps its value.
 
-While a domain is in reset its ports accept nothing: ``reg_ack`` stays low,
-``adc_valid`` is ignored and ``evt_valid`` stays low.
+While a domain is in reset its ports accept nothing: no new request is
+acknowledged, ``adc_valid`` is ignored and ``evt_valid`` stays low.
 
 Crossings
 ---------
@@ -384,7 +388,11 @@ that every write is read once::
 Bit ``i`` of a word at address ``A`` holds ``p`` on the solid background and
 ``p ^ i[0] ^ A[0]`` on the checkerboard. A run starts on a rise of the TAP's
 MBIST run level, only while the search sequencer and the formatter are idle.
-It flushes the event queue and counts the flushed events, drops and counts
+While a start waits, the sequencer takes no new event. In the first cycle of
+the test the event builder abandons its open window and drops every event in
+its pipeline and queue, counting them in ``MBIST_DROPS``. The clocks of the
+front ends, the event builder and the engines stop two cycles later, so
+nothing of the old window is left when they run again. MBIST drops and counts
 events while it runs, and clears ``CTRL.run`` when it ends, because the
 pattern is left in every table. MBIST holds both the functional and the BIST
 enables of a macro low for one cycle on each side of every change of

@@ -55,6 +55,8 @@ module csr (
 
   localparam logic [31:0] BLOCK_ID = 32'h4944_5050;
   localparam int          CHANNELS = 16;
+  // the fine-phase search reads phases 0 to 14 only
+  localparam int          PHASES   = 15;
 
   localparam logic [7:0] ID_ADDR          = 8'h00;
   localparam logic [7:0] CTRL_ADDR        = 8'h01;
@@ -83,7 +85,7 @@ module csr (
   logic [11:0] thresh_value     [CHANNELS];
   logic [15:0] tail_decay_value [CHANNELS];
   logic [15:0] tail_gain_value  [CHANNELS];
-  logic [11:0] ref_edge_value   [CHANNELS];
+  logic [11:0] ref_edge_value   [PHASES];
 
   // route the access
   logic register_write;
@@ -162,7 +164,9 @@ module csr (
         thresh_value[c]     <= 12'd64;
         tail_decay_value[c] <= 16'd0;
         tail_gain_value[c]  <= 16'd0;
-        ref_edge_value[c]   <= 12'(256 * c + 255);
+      end
+      for (int k = 0; k < PHASES; k++) begin
+        ref_edge_value[k] <= 12'(256 * k + 255);
       end
     end else if (register_write) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -175,8 +179,10 @@ module csr (
         if (access_addr == {TAIL_GAIN_GROUP, 4'(c)}) begin
           tail_gain_value[c] <= access_wdata[15:0];
         end
-        if (access_addr == {REF_EDGE_GROUP, 4'(c)}) begin
-          ref_edge_value[c] <= access_wdata[11:0];
+      end
+      for (int k = 0; k < PHASES; k++) begin
+        if (access_addr == {REF_EDGE_GROUP, 4'(k)}) begin
+          ref_edge_value[k] <= access_wdata[11:0];
         end
       end
     end
@@ -187,7 +193,10 @@ module csr (
       thresh[12 * c +: 12]     = thresh_value[c];
       tail_decay[16 * c +: 16] = tail_decay_value[c];
       tail_gain[16 * c +: 16]  = tail_gain_value[c];
-      ref_edge[12 * c +: 12]   = ref_edge_value[c];
+    end
+    ref_edge = '0;
+    for (int k = 0; k < PHASES; k++) begin
+      ref_edge[12 * k +: 12] = ref_edge_value[k];
     end
   end
 
@@ -247,7 +256,11 @@ module csr (
       THRESH_GROUP:     register_rdata = {20'd0, thresh_value[access_addr[3:0]]};
       TAIL_DECAY_GROUP: register_rdata = {16'd0, tail_decay_value[access_addr[3:0]]};
       TAIL_GAIN_GROUP:  register_rdata = {16'd0, tail_gain_value[access_addr[3:0]]};
-      REF_EDGE_GROUP:   register_rdata = {20'd0, ref_edge_value[access_addr[3:0]]};
+      REF_EDGE_GROUP: begin
+        if (access_addr[3:0] != 4'hF) begin
+          register_rdata = {20'd0, ref_edge_value[access_addr[3:0]]};
+        end
+      end
       default:          register_rdata = 32'd0;
     endcase
   end
