@@ -179,7 +179,8 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - medium
      - The TAP holds the result; ``done`` follows the core and reads 0 after
        ``rst_n``. The interface states it.
-     - ``mbist`` run checks aborted and the held fields after ``rst_n``
+     - ``mbist`` run checks ``aborted`` after ``rst_n``; the held fields after
+       ``rst_n`` are not checked by a test
    * - DR-23
      - An acknowledge raised just before ``rst_n`` could look like a runt, and
        the specification still said ``reg_ack`` stays low during the reset.
