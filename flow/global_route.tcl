@@ -16,7 +16,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -congestion_report_file [file join $reports grt_congestion.rpt] -verbose
 
 # Repair on the global routes at both corners, with a setup margin for the
-# extracted wires, which time about 0.1 ns slower than the estimate
+# extracted wires: the long read-back and engine paths from the macro pins
+# time about 0.2 ns slower routed than on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
