@@ -64,3 +64,31 @@ Not checked
 The kit's extra DRC rules and the density rules were not run, the SRAMs are
 black boxes in DRC and LVS, and static drop was not computed. The mutant
 survivors are in the RTL and its testbench, not in the layout.
+
+Checks run again on the mended layout
+-------------------------------------
+
+The flow was run again with the capacitance of each corner scaled, every port
+but the clocks buffered and ``+load_period_ns=40`` in the workload. On
+extracted wires scaled that way, setup at the slow corner came out at -0.076
+ns with a repair margin of 0.1 ns at global route, -0.001 ns at 0.3 ns, and
++0.327 ns at 0.4 ns. Holding repair off down-sizing gave -0.249 ns and was
+taken back. The last layout (run ``route_6``) went through
+``signoff run --only slack,electrical,power,ir,clocks``:
+
+============ ======= =============================================
+Check        Result  Figure
+============ ======= =============================================
+slack        met     setup +0.246 ns, hold +0.064 ns, every mode
+electrical   met     46 of 46, ports buffered
+power        met     128.5 mW in the functional workload
+clocks       met     55 of 55
+ir           error   the north source points lay 3.8 um off the
+                     straps, which end at 2041.2 um
+============ ======= =============================================
+
+The source points now stand at the middle of the north taps (2038.7 um).
+DRC, LVS, routing, antenna, equivalence and crossings were not run again on
+this layout; the whole run above passed them on the layout before. The
+project's clock check finds 0.339 ns of ``clk`` skew at the slow corner on
+this layout, over its 0.3 ns limit.

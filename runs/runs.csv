@@ -7,3 +7,7 @@ cts_1,2026-12-23,863759c,clock tree,-0.491,-3.770,0.100,,,2236302,"test clocks 1
 route_1,2026-12-23,fb5f666,detailed route,-0.039,-0.039,0.038,0,0,,"extracted wires 0.09 ns slower than the global-route estimate"
 route_2,2026-12-23,ec2650f,GDS,0.037,0.000,0.034,0,0,2250585,"setup margin 0.1 ns at global route; 162,645 cells, 59.35% utilization, hold buffers 1.28%"
 signoff_1,2026-12-23,2e8e156,sign-off,-0.316,-0.677,0.056,0,0,2250585,"SIGNOFF FAIL: setup at slow with 1.12x wire capacitance, 21 unbuffered ports, workload clk_reg at 8 ns, mutants 80%; DRC, LVS, antenna, crossings, equiv met"
+route_3,2026-12-24,7cd0ee6,GDS,-0.076,-0.076,0.083,0,0,,"wire capacitance per corner as sign-off (1.12 slow), ports buffered; setup margin 0.1 ns"
+route_4,2026-12-24,7cd0ee6,GDS,-0.001,-0.001,0.082,0,0,,"setup margin 0.3 ns at global route"
+route_5,2026-12-24,7cd0ee6,GDS,-0.249,-0.249,0.086,0,0,,"no down-sizing at global route: worse, taken back"
+route_6,2026-12-24,b58bfb1,GDS,0.327,0.000,0.013,0,0,,"setup margin 0.4 ns; 61.25% utilization, hold buffers 0.98%; sign-off slack, electrical, power and clocks met"

@@ -91,9 +91,13 @@ extra_rules = false
 
 [power]
 mode = "func"
+# The workload loads its tables with clk_reg at 8 ns unless told otherwise;
+# power is signed off with every clock at or under its functional rate
+workload = "test=workload +load_period_ns=40"
 # The six TopMetal1 taps of each rail that the grid stage places, three on the
-# north edge and three on the south, at the middle of each 5 um tap
+# north edge and three on the south, at the middle of each 5 um tap. The
+# north taps end with the straps at 2041.2 um, short of the die edge.
 sources.VDD = [["TopMetal1", 515.08, 2.5], ["TopMetal1", 1649.08, 2.5], ["TopMetal1", 2707.48, 2.5],
-               ["TopMetal1", 515.08, 2042.48], ["TopMetal1", 1649.08, 2042.48], ["TopMetal1", 2707.48, 2042.48]]
+               ["TopMetal1", 515.08, 2038.7], ["TopMetal1", 1649.08, 2038.7], ["TopMetal1", 2707.48, 2038.7]]
 sources.VSS = [["TopMetal1", 552.88, 2.5], ["TopMetal1", 1611.28, 2.5], ["TopMetal1", 2745.28, 2.5],
-               ["TopMetal1", 552.88, 2042.48], ["TopMetal1", 1611.28, 2042.48], ["TopMetal1", 2745.28, 2042.48]]
+               ["TopMetal1", 552.88, 2038.7], ["TopMetal1", 1611.28, 2038.7], ["TopMetal1", 2745.28, 2038.7]]
