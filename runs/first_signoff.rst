@@ -85,9 +85,18 @@ power        met     128.5 mW in the functional workload
 clocks       met     55 of 55
 ir           error   the north source points lay 3.8 um off the
                      straps, which end at 2041.2 um
+ir, again    miss    1.92% on VDD, 1.96% on VSS (1.6% allowed)
 ============ ======= =============================================
 
-The source points now stand at the middle of the north taps (2038.7 um).
+With the source points at the middle of the north taps (2038.7 um), static
+drop at 128.5 mW came out at 23.1 mV on VDD and 23.5 mV on VSS, worst at the
+east edge, some 450 um beyond the last tap::
+
+   fail drop/VDD: 1.9237 % (at most 1.6), 23.1 mV at _138958_ (3177.6, 853.86)
+   fail drop/VSS: 1.9567 % (at most 1.6), 23.5 mV at _249852_ (3227.15, 1039.25)
+
+The grid needs more metal toward the east edge (wider or denser TopMetal1
+straps, or Metal5 straps over the cell rows); that is not done yet.
 DRC, LVS, routing, antenna, equivalence and crossings were not run again on
 this layout; the whole run above passed them on the layout before. The
 project's clock check finds 0.339 ns of ``clk`` skew at the slow corner on
