@@ -31,6 +31,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THR
 # them low. The checker refuses paths through links and inputs beside its job.
 EQUIV_NETLIST ?= $(BUILD_DIR)/route/final.v
 EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_BUDGET_S ?= 2400
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -44,6 +45,6 @@ equiv:
 	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)'))|' \
-	  -e 's|THREADS|$(THREADS)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	  -e 's|THREADS|$(THREADS)|' -e 's|BUDGET_S|$(EQUIV_BUDGET_S)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
 	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -15 run.log; echo "equivalence: exit $$status"; exit $$status
+	  tail -15 run.log; echo "equivalence: exit $$status"; echo $$status > status; exit $$status
