@@ -8,12 +8,19 @@ set block [ord::get_db_block]
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: Metal1 rails, TopMetal1 straps north to south over the whole core
+# Core grid: Metal1 rails, TopMetal1 straps north to south over the whole core,
+# Metal5 straps east to west
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
   -spacing [expr {$::env(STRAP_PITCH) / 2.0 - $::env(STRAP_WIDTH)}] -offset $::env(STRAP_OFFSET) -extend_to_boundary
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+
+# Join the TopMetal1 straps east to west with Metal5 straps, so that the current
+# of each tap spreads over every strap and not through the Metal1 rails alone
+add_pdn_stripe -grid core_grid -layer Metal5 -width $::env(CROSS_STRAP_WIDTH) -pitch $::env(CROSS_STRAP_PITCH) \
+  -spacing [expr {$::env(CROSS_STRAP_PITCH) / 2.0 - $::env(CROSS_STRAP_WIDTH)}] -offset $::env(CROSS_STRAP_OFFSET)
+add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
 # Macro grid: Metal5 straps across each macro's Metal4 supply pins, up to TopMetal1
 set macro_masters {}
