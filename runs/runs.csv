@@ -11,3 +11,4 @@ route_3,2026-12-24,7cd0ee6,GDS,-0.076,-0.076,0.083,0,0,,"wire capacitance per co
 route_4,2026-12-24,7cd0ee6,GDS,-0.001,-0.001,0.082,0,0,,"setup margin 0.3 ns at global route"
 route_5,2026-12-24,7cd0ee6,GDS,-0.249,-0.249,0.086,0,0,,"no down-sizing at global route: worse, taken back"
 route_6,2026-12-24,b58bfb1,GDS,0.327,0.000,0.013,0,0,,"setup margin 0.4 ns; 61.25% utilization, hold buffers 0.98%; sign-off slack, electrical, power and clocks met"
+route_7,2026-12-24,2e476aa,GDS,0.005,0.000,0.081,0,0,,"Metal5 straps 2.6 um every 30.24 um per rail join the TopMetal1 straps; static drop 1.30% VDD, 1.34% VSS"
