@@ -57,6 +57,9 @@ MAX_LOCAL_DENSITY ?= 65
 STRAP_WIDTH ?= 4.0
 STRAP_PITCH ?= 75.6
 STRAP_OFFSET ?= 13.6
+# Keep the Metal5 straps centred between two rails (offset 1.89 um, pitch a
+# multiple of two rows): a strap over a rail blocks that rail's via stacks, and
+# the grid stage then stops on the unconnected rail
 CROSS_STRAP_WIDTH ?= 2.6
 CROSS_STRAP_PITCH ?= 30.24
 CROSS_STRAP_OFFSET ?= 1.89
