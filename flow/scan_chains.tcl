@@ -8,6 +8,7 @@ set db [ord::get_db]
 set chain_count 16
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_and2_1]
 
 # Trace a clock net back through buffers, inverters and clock gates to its port
 proc clock_port {net} {
@@ -198,6 +199,7 @@ proc port_centre {name} {
 # low, so the bit leaves half a cycle later and the next clock cannot race it.
 set lockups 0
 set tie_nets {}
+set test_mode_net [[$block findBTerm test_mode] getNet]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set entries [strip_order $strip($chain)]
   lassign [port_centre "scan_in\[$chain\]"] port_x port_y
@@ -254,7 +256,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Drive scan_out from the last flop through the buffer that held it low
+  # Gate the chain's end with test_mode, so that scan_out stays low in use:
+  # the last flop of a chain may have no reset, and an unknown output after
+  # reset is not allowed
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  $gate setLocation $last_x $last_y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $net
+
+  # Drive scan_out from the gate through the buffer that held it low
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set driver NULL
   foreach iterm [[$scan_out getNet] getITerms] {

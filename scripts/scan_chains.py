@@ -13,6 +13,8 @@ PLAIN_FLOP = re.compile(r"sg13g2_df")
 LOCKUP = "sg13g2_dllrq_1"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
+# the test_mode gate in front of each scan_out
+GATE = re.compile(r"sg13g2_and2_")
 CLOCK_GATE = re.compile(r"sg13g2_(slgcp|lgcp)")
 OUTPUT_PINS = {"Q", "X", "Y", "GCLK", "L_HI", "L_LO", "Q_N"}
 SPECIAL_CHAINS = {"tck": 0, "clk_reg": 1}
@@ -135,6 +137,10 @@ def main():
                 elif pin == "D" and master == LOCKUP:
                     found.append(("lockup", inst, parity))
                 elif pin == "A" and PASS_THROUGH.match(master):
+                    out = pin_net.get((inst, "X"))
+                    if out:
+                        queue.append((out, parity))
+                elif pin == "A" and GATE.match(master):
                     out = pin_net.get((inst, "X"))
                     if out:
                         queue.append((out, parity))
