@@ -46,5 +46,5 @@ equiv:
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)'))|' \
 	  -e 's|THREADS|$(THREADS)|' -e 's|BUDGET_S|$(EQUIV_BUDGET_S)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
-	  tail -15 run.log; echo "equivalence: exit $$status"; echo $$status > status; exit $$status
+	cd "$$(realpath $(EQUIV_DIR))" && { status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	  tail -15 run.log; echo "equivalence: exit $$status"; echo $$status > status; exit $$status; }
