@@ -12,3 +12,4 @@ route_4,2026-12-24,7cd0ee6,GDS,-0.001,-0.001,0.082,0,0,,"setup margin 0.3 ns at 
 route_5,2026-12-24,7cd0ee6,GDS,-0.249,-0.249,0.086,0,0,,"no down-sizing at global route: worse, taken back"
 route_6,2026-12-24,b58bfb1,GDS,0.327,0.000,0.013,0,0,,"setup margin 0.4 ns; 61.25% utilization, hold buffers 0.98%; sign-off slack, electrical, power and clocks met"
 route_7,2026-12-24,2e476aa,GDS,0.005,0.000,0.081,0,0,,"Metal5 straps 2.6 um every 30.24 um per rail join the TopMetal1 straps; static drop 1.30% VDD, 1.34% VSS"
+signoff_3,2026-12-24,2e6991c,sign-off (slack, electrical, clocks, ir),0.215,0.000,0.070,0,0,,"layout route_7 with Metal5 core straps and scan_out gates: slack and clocks met in every mode and corner, ir met (1.30% VDD, 1.34% VSS), electrical misses 3 capacitance pins in the scan and tap modes"
