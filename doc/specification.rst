@@ -28,23 +28,39 @@ The datapath is a single pipeline in the ``clk`` domain.
 
 The units and their estimated sizes are:
 
-============= ======================================================================= ===============
-Unit          Function                                                                Estimated cells
-============= ======================================================================= ===============
-adc_rx        input registers for the 192-bit bus and its valid                       1,000
-chan_fe x16   baseline, integration with tail subtraction, leading-edge fine time    16 x 1,800
-evt_build     common trigger and window, energy, reciprocal, normalization,           4,000
-              centroid, four-entry event queue
-pos_seq       three-step search, address fan-out, best of four, table arbiter         1,500
-lk_engine x4  likelihood score of one depth bin, running minimum                      4 x 16,500
-tab_bin x4    five SRAM wrappers, 272 read capture registers, MBIST comparators       4 x 1,500
-evt_fmt       calibration read, gain and time correction, packing                     1,500
-reg_port,     four-phase register port and staging (``clk_reg``), bridge, settings    1,500
-reg_bridge,
-csr
-jtag_tap,     1149.1 TAP and March controller                                         1,500
-mbist_ctrl
-============= ======================================================================= ===============
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Estimated cells
+   * - adc_rx
+     - input registers for the 192-bit bus and its valid
+     - 1,000
+   * - chan_fe x16
+     - baseline, integration with tail subtraction, leading-edge fine time
+     - 16 x 1,800
+   * - evt_build
+     - common trigger and window, energy, reciprocal, normalization, centroid, four-entry event queue
+     - 4,000
+   * - pos_seq
+     - three-step search, address fan-out, best of four, table arbiter
+     - 1,500
+   * - lk_engine x4
+     - likelihood score of one depth bin, running minimum
+     - 4 x 16,500
+   * - tab_bin x4
+     - five SRAM wrappers, 272 read capture registers, MBIST comparators
+     - 4 x 1,500
+   * - evt_fmt
+     - calibration read, gain and time correction, packing
+     - 1,500
+   * - reg_port, reg_bridge, csr
+     - four-phase register port and staging (``clk_reg``), bridge, settings
+     - 1,500
+   * - jtag_tap, mbist_ctrl
+     - 1149.1 TAP and March controller
+     - 1,500
 
 The number of likelihood engines is the top-level parameter ``ENGINES``. It is
 4. With 2 or 1 engines each engine scores several depth bins in successive
@@ -304,16 +320,26 @@ The three clocks are asynchronous to each other. No clock is divided or
 generated inside the block. In scan shift and capture the tester drives all
 three clock ports from one 50 MHz source.
 
-========== ======= ============================================ =========================
-Reset      Domain  Scheme                                       Minimum length
-========== ======= ============================================ =========================
-rst_n      clk     asynchronous assert, two-stage synchronized  160 ns (24 clk and
-                   release; its copy in clk_reg is synchronized 4 clk_reg cycles)
-                   on both edges and used as a synchronous clear
-rst_reg_n  clk_reg asynchronous assert, two-stage synchronized  80 ns (2 clk_reg cycles)
-                   release
-trst_n     tck     asynchronous                                 100 ns (2 tck cycles)
-========== ======= ============================================ =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Scheme
+     - Minimum length
+   * - rst_n
+     - clk
+     - asynchronous assert, two-stage synchronized release; its copy in
+       clk_reg is synchronized on both edges and used as a synchronous clear
+     - 160 ns (24 clk and 4 clk_reg cycles)
+   * - rst_reg_n
+     - clk_reg
+     - asynchronous assert, two-stage synchronized release
+     - 80 ns (2 clk_reg cycles)
+   * - trst_n
+     - tck
+     - asynchronous
+     - 100 ns (2 tck cycles)
 
 With ``test_mode`` high every reset synchronizer is bypassed, so the tester
 drives the resets directly.
