@@ -365,8 +365,9 @@ An access in flight when ``rst_reg_n`` was asserted may or may not have been
 performed, so the host repeats the whole row operation (both words of a write,
 low word first, or a read from the low word).
 
-``trst_n`` alone resets the TAP to Test-Logic-Reset with IDCODE selected. It
-does not stop a running self-test, and the MBIST run level keeps its value.
+``trst_n`` alone resets the TAP to Test-Logic-Reset with IDCODE selected and
+clears the MBIST run level. It does not stop a running self-test, because only
+a rise of the run level starts one.
 
 While a domain is in reset its ports accept nothing: no new request is
 acknowledged, ``adc_valid`` is ignored and ``evt_valid`` stays low.

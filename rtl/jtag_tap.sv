@@ -204,11 +204,13 @@ module jtag_tap (
     end
   end
 
-  // The run level has no reset: it must keep its value through trst_n and
-  // rst_n, and the synchronizer in mbist_ctrl resets to 1, so a power-up
-  // value starts no test.
-  always_ff @(posedge tck) begin
-    if (state == UPDATE_DR && select_ctrl) begin
+  // trst_n clears the run level, which a running self-test ignores because
+  // only a rise starts one. The synchronizer in mbist_ctrl resets to 1, so
+  // the level that rst_n leaves behind starts no test.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_run <= 1'b0;
+    end else if (state == UPDATE_DR && select_ctrl) begin
       mbist_run <= dr_shift[0];
     end
   end
