@@ -7,9 +7,9 @@ set tap_budget [expr {0.45 * [get_property [get_clocks tck] period]}]
 set_input_delay {*}$tap_clock -max $tap_budget $tap_inputs
 set_input_delay {*}$tap_clock -min 0.0 $tap_inputs
 
-# tdo leaves on the falling edge of tck and is taken on the next rising edge
-set_output_delay {*}$tap_clock -max $tap_budget [get_ports tdo]
-set_output_delay {*}$tap_clock -min 0.0 [get_ports tdo]
+# tdo and tdo_en leave on the falling edge of tck and are taken on the next rising edge
+set_output_delay {*}$tap_clock -max $tap_budget [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap_clock -min 0.0 [get_ports {tdo tdo_en}]
 
 set scan_inputs [get_ports {test_mode scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]

@@ -30,6 +30,7 @@ reg_rdata      out   32     clk_reg  read data, valid while ``reg_ack`` is high
 tms            in    1      tck      TAP mode select
 tdi            in    1      tck      TAP data in
 tdo            out   1      tck      TAP data out, changes on the falling edge
+tdo_en         out   1      tck      high while ``tdo`` is driven, changes with ``tdo``
 test_mode      in    1               0 in use; 1 on the tester
 scan_en        in    1               scan shift enable
 scan_in        in    16     all      scan chain inputs
@@ -182,11 +183,13 @@ TAP
 ---
 
 The instruction register is 4 bits and captures 0b0001. After Test-Logic-Reset
-it holds IDCODE. ``tdo`` is 0 outside the Shift-IR and Shift-DR states, and
-``trst_n`` clears it. The block has no enable output for ``tdo``, so the chip's
-TDO pad must either stay enabled or take its enable from the TAP state of a
-chip-level controller, which 1149.1 asks to be high impedance outside the
-shift states.
+it holds IDCODE. ``tdo_en`` is high only in the Shift-IR and Shift-DR states,
+and ``tdo`` is 0 whenever ``tdo_en`` is low. Both change on the falling edge of
+``tck`` and ``trst_n`` clears both. Connect ``tdo_en`` to the enable of the
+chip's TDO driver, which must be high impedance outside the shift states.
+
+``trst_n`` also clears the MBIST run level. A running self-test ignores that
+fall, and the next write of 1 through MBIST_CTRL starts a new test.
 
 ============ ====== ====== ==================================================
 Instruction  Code   Length Data register

@@ -440,8 +440,9 @@ MBIST bus
 TAP
 ---
 
-The TAP follows 1149.1 with a 4-bit instruction register. ``tdo`` changes on
-the falling edge of ``tck``. Instructions and data registers are in the
+The TAP follows 1149.1 with a 4-bit instruction register. ``tdo`` and its
+enable ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high
+only in Shift-IR and Shift-DR. Instructions and data registers are in the
 document *Irkutskel-DPP interface*.
 
 Test
@@ -450,7 +451,7 @@ Test
 Scan flip-flops replace every register after the floorplan, and sixteen chains
 are stitched by placement, equal in length within 1%. Chains 0 and 1 also carry
 the ``tck`` and ``clk_reg`` registers, with a lockup latch wherever a chain
-changes clock. The falling-edge ``tdo`` stage is kept out of the chains,
+changes clock. The falling-edge ``tdo`` and ``tdo_en`` stages are kept out of the chains,
 because the kit has no falling-edge scan flip-flop. Clock gates take their
 test enable from ``scan_en``. The scan ports stand in the RTL with
 ``scan_out`` tied low until the chains are stitched.

@@ -61,7 +61,7 @@ spread_pins $east east [expr {$middle - $quarter}] [expr {$middle + $quarter}]
 # Everything else on the north edge, over the west region and the first spine
 set north {}
 foreach pattern {clk rst_n clk_reg rst_reg_n reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*
-                 tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*} {
+                 tck trst_n tms tdi tdo tdo_en test_mode scan_en scan_in* scan_out*} {
   set north [concat $north [ports_like $pattern]]
 }
 set placed [concat $west $east $north]

@@ -30,6 +30,7 @@ module irkutskel_dpp #(
   input  logic         tms,
   input  logic         tdi,
   output logic         tdo,
+  output logic         tdo_en,
 
   // scan
   input  logic         test_mode,
@@ -499,6 +500,7 @@ module irkutskel_dpp #(
     .tms              (tms),
     .tdi              (tdi),
     .tdo              (tdo),
+    .tdo_en           (tdo_en),
     .mbist_run        (mbist_run),
     .mbist_busy       (mbist_busy),
     .mbist_done       (mbist_done),

@@ -5,6 +5,7 @@ module jtag_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_en,
 
   // MBIST run level, to the clk domain
   output logic        mbist_run,
@@ -215,14 +216,17 @@ module jtag_tap (
     end
   end
 
-  // Drive tdo from a falling-edge stage. It stays out of the scan chains,
-  // because the kit has no falling-edge scan flip-flop.
+  // Drive tdo and its enable from falling-edge stages. They stay out of the
+  // scan chains, because the kit has no falling-edge scan flip-flop.
   logic tdo_stage;
+  logic tdo_en_stage;
 
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      tdo_stage <= 1'b0;
+      tdo_stage    <= 1'b0;
+      tdo_en_stage <= 1'b0;
     end else begin
+      tdo_en_stage <= (state == SHIFT_IR) || (state == SHIFT_DR);
       if (state == SHIFT_IR) begin
         tdo_stage <= ir_shift[0];
       end else if (state == SHIFT_DR) begin
@@ -233,6 +237,7 @@ module jtag_tap (
     end
   end
 
-  assign tdo = tdo_stage;
+  assign tdo    = tdo_stage;
+  assign tdo_en = tdo_en_stage;
 
 endmodule
