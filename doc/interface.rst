@@ -189,7 +189,8 @@ and ``tdo`` is 0 whenever ``tdo_en`` is low. Both change on the falling edge of
 chip's TDO driver, which must be high impedance outside the shift states.
 
 ``trst_n`` also clears the MBIST run level. A running self-test ignores that
-fall, and the next write of 1 through MBIST_CTRL starts a new test.
+fall, and the next write of 1 through MBIST_CTRL after the test has ended
+starts a new test. A rise of the run level while a test runs is ignored.
 
 ============ ====== ====== ==================================================
 Instruction  Code   Length Data register

@@ -415,6 +415,7 @@ that every write is read once::
 Bit ``i`` of a word at address ``A`` holds ``p`` on the solid background and
 ``p ^ i[0] ^ A[0]`` on the checkerboard. A run starts on a rise of the TAP's
 MBIST run level, only while the search sequencer and the formatter are idle.
+A rise that comes while a test runs is ignored.
 While a start waits, the sequencer takes no new event. In the first cycle of
 the test the event builder abandons its open window and drops every event in
 its pipeline and queue, counting them in ``MBIST_DROPS``. The clocks of the

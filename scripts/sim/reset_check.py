@@ -51,16 +51,24 @@ def main():
             print("  " + line, flush=True)
     counts = re.search(r"^FIGURE reset_unknown_samples (\d+)$", text, re.M)
     summary = re.search(r"^reset: (\d+) output samples checked, (\d+) unknown, (\d+) other errors$", text, re.M)
+    enable = re.search(r"^reset: tdo_en (\d+) samples checked, (\d+) high, (\d+) unknown or wrong, "
+                       r"(\d+) with tdo not 0 while low$", text, re.M)
     passed = re.search(r"^RESET PASS$", text, re.M)
-    if not counts or not summary:
+    if not counts or not summary or not enable:
         raise CheckError(f"the bench did not finish (exit code {code}):\n{simlib.log_tail(text)}")
     simlib.figure(f"reset_unknown_samples_{label}", counts.group(1))
 
     samples, unknown, errors = (int(value) for value in summary.groups())
+    enable_samples, enable_high, enable_misses, tdo_misses = (int(value) for value in enable.groups())
     simlib.finish([
         ("simulator exit", code == 0, f"exit code {code}"),
         ("outputs known after reset", samples > 0 and unknown == 0,
-         f"{unknown} unknown or wrong of {samples} samples of evt_valid, reg_ack, tdo and scan_out"),
+         f"{unknown} unknown or wrong of {samples} samples of evt_valid, reg_ack, tdo, tdo_en and scan_out"),
+        ("tdo_en known and high only in Shift-IR and Shift-DR",
+         enable_samples > 0 and enable_high > 0 and enable_misses == 0,
+         f"{enable_misses} unknown or wrong of {enable_samples} samples, {enable_high} of them high"),
+        ("tdo 0 while tdo_en is low", enable_samples > 0 and tdo_misses == 0,
+         f"{tdo_misses} samples with tdo not 0 while tdo_en was low"),
         ("register port and TAP reads", errors == 0, f"{errors} wrong ID or IDCODE reads"),
         ("bench verdict", bool(passed), "RESET PASS" if passed else "no RESET PASS line"),
     ])

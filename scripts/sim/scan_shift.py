@@ -12,7 +12,7 @@ from simlib import CheckError, say
 BENCH = simlib.ROOT / "tests/netlist/scan_tb.sv"
 CHAIN_COUNT = 16
 BALANCE_PCT = 1.0
-TDO_STAGE = "u_jtag_tap.tdo_stage"
+FALLING_STAGES = {"tdo": "u_jtag_tap.tdo_stage", "tdo_en": "u_jtag_tap.tdo_en_stage"}
 OUTPUT_PINS = ("Q", "X", "Y")
 
 
@@ -33,8 +33,22 @@ def read_description(path):
     return description, lengths
 
 
+def stage_behind(port, instances, driver):
+    """The flop that drives a port through buffers and inverters, and the nets on the way."""
+    net = port
+    seen = set()
+    while net in driver and net not in seen:
+        seen.add(net)
+        name = driver[net]
+        cell, pins = instances[name]
+        if re.match(r"sg13g2_s?df", cell):
+            return (name, cell, pins), seen
+        net = pins.get("A", "")
+    return None, seen
+
+
 def scan_structure(netlist):
-    """Count stitched scan flops, and find the flop behind tdo."""
+    """Count stitched scan flops, and find the flops behind tdo and tdo_en."""
     instances = simlib.read_instances(netlist)
     driver = {}
     sd_loads = {}
@@ -51,19 +65,27 @@ def scan_structure(netlist):
                 stitched += 1
                 sd_loads.setdefault(net, []).append(name)
 
-    # Follow buffers and inverters back from the tdo port
-    net = "tdo"
-    stage = None
-    seen = set()
-    while net in driver and net not in seen:
-        seen.add(net)
-        name = driver[net]
-        cell, pins = instances[name]
-        if re.match(r"sg13g2_s?df", cell):
-            stage = (name, cell, pins)
-            break
-        net = pins.get("A", "")
-    return instances, scan_flops, stitched, sd_loads, stage, seen
+    # Follow buffers and inverters back from each falling-edge port
+    stages = {port: stage_behind(port, instances, driver) for port in FALLING_STAGES}
+    return instances, scan_flops, stitched, sd_loads, stages
+
+
+def stage_checks(port, stage, nets, description, sd_loads):
+    """The falling-edge stage of a port is found and is in no chain, described or wired."""
+    checks = []
+    listed = [cell for entry in description["chains"] for cell in entry["cells"] if FALLING_STAGES[port] in cell]
+    checks.append((f"{port} stage not described in a chain", not listed, ", ".join(listed) or "absent"))
+    if stage is None:
+        checks.append((f"{port} stage found", False, f"no flop drives {port} through buffers"))
+        return checks
+    name, cell, pins = stage
+    loads = [load for net in nets | {pins.get("Q", "")} for load in sd_loads.get(net, [])]
+    in_chain = bool(pins.get("SCD")) or bool(loads)
+    say(f"{port} stage: {name} ({cell})")
+    checks.append((f"{port} stage out of the chains", not in_chain,
+                   f"{name} ({cell}), scan data {'connected' if pins.get('SCD') else 'open or absent'}, "
+                   f"feeds {len(loads)} scan data pins"))
+    return checks
 
 
 def main():
@@ -84,7 +106,7 @@ def main():
     say(f"design: netlist {netlist}")
 
     # Check the netlist before simulating it
-    _, scan_flops, stitched, sd_loads, stage, tdo_nets = scan_structure(netlist)
+    _, scan_flops, stitched, sd_loads, stages = scan_structure(netlist)
     say(f"netlist: {scan_flops} scan flops, {stitched} with a connected scan data pin")
     if stitched == 0:
         raise CheckError(f"{netlist} has no stitched scan chain ({scan_flops} scan flops, none with its "
@@ -131,18 +153,9 @@ def main():
     simlib.figure("scan_chain_spread_pct", f"{spread:.2f}")
     checks.append(("chain balance", spread <= BALANCE_PCT, f"lengths differ by {spread:.2f}%, limit {BALANCE_PCT}%"))
 
-    # Keep the falling-edge tdo stage out of every chain
-    listed = [cell for entry in description["chains"] for cell in entry["cells"] if TDO_STAGE in cell]
-    checks.append(("tdo stage not described in a chain", not listed, ", ".join(listed) or "absent"))
-    if stage is None:
-        checks.append(("tdo stage found", False, "no flop drives tdo through buffers"))
-    else:
-        name, cell, pins = stage
-        loads = [load for net in tdo_nets | {pins.get("Q", "")} for load in sd_loads.get(net, [])]
-        in_chain = bool(pins.get("SCD")) or bool(loads)
-        checks.append(("tdo stage out of the chains", not in_chain,
-                       f"{name} ({cell}), scan data {'connected' if pins.get('SCD') else 'open or absent'}, "
-                       f"feeds {len(loads)} scan data pins"))
+    # Keep the falling-edge tdo and tdo_en stages out of every chain
+    for port, (stage, nets) in stages.items():
+        checks += stage_checks(port, stage, nets, description, sd_loads)
     simlib.finish(checks)
 
 
