@@ -26,25 +26,49 @@ POWER_RUN = openroad -exit -no_splash -threads 2
 # layout pictures, by the open layout tool
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 
-# Equivalence of the last netlist to the RTL, with scan held off. The scan
-# outputs leave the reference and a copy of the netlist, since the RTL ties
-# them low. The checker refuses paths through links and inputs beside its job.
+# Equivalence of the last netlist to the RTL, proved in two steps that chain:
+# the RTL against the synthesized netlist, guided by the synthesis stages, then
+# that netlist against the last one. A direct proof ran out of time on the
+# cones that repair rebuilds at global route, which the second step decides in
+# seconds. Scan is held off in both, and the scan outputs leave the reference
+# and copies of the netlists, since the RTL ties them low. The checker refuses
+# paths through links and inputs beside its job.
 EQUIV_NETLIST ?= $(BUILD_DIR)/route/final.v
-EQUIV_DIR = $(BUILD_DIR)/equiv
+EQUIV_DIR ?= $(BUILD_DIR)/equiv
 EQUIV_BUDGET_S ?= 2400
+EQUIV_THREADS = $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 comma := ,
 empty :=
 space := $(empty) $(empty)
+EQUIV_LIBS = $(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)'))
+
+# One step of the proof: job template, folder, seconds allowed
+define equiv_step
+	sed -e "s|LIBERTY_FILES|$(EQUIV_LIBS)|" -e 's|THREADS|$(EQUIV_THREADS)|' -e "s|BUDGET_S|$(3)|" $(1) > $(2)/job.yaml
+	cd "$$(realpath $(2))" && { status=0; SECONDS=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
+	  echo $$SECONDS > seconds; echo $$status > status; tail -3 run.log; \
+	  echo "equivalence, $(notdir $(2)) step: exit $$status after $$SECONDS s"; }
+endef
 
 equiv:
-	test -s $(EQUIV_NETLIST) && test -d $(SYNTH_DIR)/stages
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	test -s $(EQUIV_NETLIST) && test -s $(SYNTH_DIR)/$(DESIGN_TOP).v && test -d $(SYNTH_DIR)/stages
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/synth/in $(EQUIV_DIR)/route/in
+
+# Write the reference and the netlist copies
 	gatesyn ref --top $(DESIGN_TOP) -G ENGINES=$(ENGINES) $(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --remove-port scan_out -o $(EQUIV_DIR)/synth/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/final.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed -e 's|LIBERTY_FILES|$(subst $(space),$(comma) ,$(foreach lib,$(STDCELL_LIB) $(MACRO_LIBS),'$(lib)'))|' \
-	  -e 's|THREADS|$(THREADS)|' -e 's|BUDGET_S|$(EQUIV_BUDGET_S)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(EQUIV_DIR))" && { status=0; eqcheck --config job.yaml > run.log 2>&1 || status=$$?; \
-	  tail -15 run.log; echo "equivalence: exit $$status"; echo $$status > status; exit $$status; }
+	python3 tools/remove_ports.py $(SYNTH_DIR)/$(DESIGN_TOP).v $(EQUIV_DIR)/synth/in/synth.v scan_out
+	python3 tools/remove_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/route/in/final.v scan_out
+	cp $(EQUIV_DIR)/synth/in/synth.v $(EQUIV_DIR)/route/in/synth.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/synth/in/stages
+
+# Prove the RTL against synthesis within half the budget, then synthesis
+# against the last netlist within what is left
+	$(call equiv_step,tools/eqcheck_job.yaml,$(EQUIV_DIR)/synth,$$(( $(EQUIV_BUDGET_S) / 2 )))
+	$(call equiv_step,tools/eqcheck_job_route.yaml,$(EQUIV_DIR)/route,$$(( $(EQUIV_BUDGET_S) - $$(cat $(EQUIV_DIR)/synth/seconds) )))
+
+# Combine the steps, where a difference or a refusal outranks no answer
+	cd $(EQUIV_DIR) && { status=0; for step in synth route; do next=$$(cat $$step/status); \
+	  if [ $$next != 0 ] && [ $$status = 0 -o $$status = 2 ]; then status=$$next; fi; done; \
+	  echo "equivalence: exit $$status"; echo $$status > status; exit $$status; }
