@@ -3,6 +3,14 @@ include = "signoff/irkutskel_dpp.limits.toml"
 design = "design.json"
 patience = 3
 
+# The run whose activity gives power and drop. The MBIST run of the bench
+# takes its place with -D power_run=test=mbist -D power_from=mbist_window_start_ns
+# -D power_to=mbist_window_end_ns.
+[vars]
+power_run = "test=workload +load_period_ns=40"
+power_from = "workload_window_start_ns"
+power_to = "workload_window_end_ns"
+
 [files]
 synth = "build/flow/synth/irkutskel_dpp.v"
 def = "build/flow/route/final.def"
@@ -93,11 +101,11 @@ extra_rules = false
 mode = "func"
 # The workload loads its tables with clk_reg at 8 ns unless told otherwise;
 # power is signed off with every clock at or under its functional rate
-workload = "test=workload +load_period_ns=40"
-# The six TopMetal1 taps of each rail that the grid stage places, three on the
-# north edge and three on the south, at the middle of each 5 um tap. The
-# north taps end with the straps at 2041.2 um, short of the die edge.
-sources.VDD = [["TopMetal1", 515.08, 2.5], ["TopMetal1", 1649.08, 2.5], ["TopMetal1", 2707.48, 2.5],
-               ["TopMetal1", 515.08, 2038.7], ["TopMetal1", 1649.08, 2038.7], ["TopMetal1", 2707.48, 2038.7]]
-sources.VSS = [["TopMetal1", 552.88, 2.5], ["TopMetal1", 1611.28, 2.5], ["TopMetal1", 2745.28, 2.5],
-               ["TopMetal1", 552.88, 2038.7], ["TopMetal1", 1611.28, 2038.7], ["TopMetal1", 2745.28, 2038.7]]
+workload = "$power_run"
+# Power over the workload's full-rate window, from the first sample of the
+# sustained stream to its last event, as the run prints it; the table load
+# and the idle time before and after are left out
+from_ns = "$power_from"
+to_ns = "$power_to"
+# Each rail is fed at its block pins, the six TopMetal1 taps that the grid
+# stage places on the straps, three on the north edge and three on the south
