@@ -11,7 +11,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan pdn chains place cts grt route gds final-picture picture early check-floorplan \
-  flow-gate scan-description own-checks equiv ci signoff clean-flow FORCE
+  flow-gate scan-description own-checks equiv ci signoff clean-flow drop-estimate pnr-script FORCE
 
 all: place
 
@@ -40,11 +40,12 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN_TOP).v
 
 # Floorplan settings (the specification's floorplan section)
+# The frozen design's cells and macros, as placed and routed in its first
+# full pass (layout route_6)
 CORE_UTILIZATION ?= 62
-AREA_GROWTH ?= 1.3
+FROZEN_AREA_UM2 ?= 4028118
 DIE_ASPECT ?= 1.6
-DIE_AREA_LIMIT_MM2 ?= 7.0
-SYNTH_AREA_BUDGET_MM2 ?= 1.9
+DIE_AREA_LIMIT_MM2 ?= 6.625
 WEST_REGION ?= 750
 MACRO_FIELD ?= 2300
 EAST_REGION ?= 150
@@ -54,7 +55,7 @@ NORTH_PIN_SPAN ?= 1300
 MAX_LOCAL_DENSITY ?= 65
 
 # Grid settings
-STRAP_WIDTH ?= 4.0
+STRAP_WIDTH ?= 8.0
 STRAP_PITCH ?= 75.6
 STRAP_OFFSET ?= 13.6
 # Keep the Metal5 straps centred between two rails (offset 1.89 um, pitch a
@@ -73,15 +74,20 @@ REPAIR_TNS ?= 20
 CTS_MAX_SKEW ?= 0.15
 CTS_BALANCE_TOLERANCE ?= 0.05
 HOLD_SLACK_MARGIN ?= 0.1
-SETUP_SLACK_MARGIN ?= 0.4
+SETUP_SLACK_MARGIN ?= 0.1
+# Capacitance kept in hand at global route, in percent of each limit: the
+# scan outputs' port nets read 27% more at sign-off than on the global routes
+CAP_MARGIN ?= 25
 
 # Routing settings
 ROUTE_TIME_LIMIT ?= 3600
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.05
 
-export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN ROUTE_TIME_LIMIT
+export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN ROUTE_TIME_LIMIT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF STDCELL_LIB \
-  MACRO_LEFS MACRO_LIBS STDCELL_FAST_LIB MACRO_FAST_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION AREA_GROWTH DIE_ASPECT \
-  DIE_AREA_LIMIT_MM2 SYNTH_AREA_BUDGET_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
+  MACRO_LEFS MACRO_LIBS STDCELL_FAST_LIB MACRO_FAST_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION FROZEN_AREA_UM2 DIE_ASPECT \
+  DIE_AREA_LIMIT_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
   MACRO_HALO NORTH_PIN_SPAN MAX_LOCAL_DENSITY STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
   CROSS_STRAP_WIDTH CROSS_STRAP_PITCH CROSS_STRAP_OFFSET PLACE_DENSITY \
   REPAIR_MAX_UTILIZATION REPAIR_TNS
@@ -119,7 +125,7 @@ synth: $(NETLIST)
 
 # Floorplan: die, macros, pins
 $(BUILD_DIR)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(KIT_VIEWS),$(CORE_UTILIZATION) $(AREA_GROWTH) $(DIE_ASPECT) $(DIE_AREA_LIMIT_MM2) $(SYNTH_AREA_BUDGET_MM2) $(WEST_REGION) $(MACRO_FIELD) $(EAST_REGION) $(MACRO_GAP) $(MACRO_HALO) $(NORTH_PIN_SPAN))
+	$(call stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(KIT_VIEWS),$(CORE_UTILIZATION) $(FROZEN_AREA_UM2) $(DIE_ASPECT) $(DIE_AREA_LIMIT_MM2) $(WEST_REGION) $(MACRO_FIELD) $(EAST_REGION) $(MACRO_GAP) $(MACRO_HALO) $(NORTH_PIN_SPAN))
 
 $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
@@ -197,26 +203,33 @@ cts: $(BUILD_DIR)/5_2_test_hold.odb
 
 # Global route and antenna repair
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_2_test_hold.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_test_hold.def $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN))
+	$(call stamp,$(BUILD_DIR)/5_2_test_hold.def $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CAP_MARGIN) $(CTS_MAX_SKEW))
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_1_grt.log flow/global_route.tcl
 
 grt: $(BUILD_DIR)/6_1_grt.odb
 
-# Detailed route, fill, final DEF and netlist
+# Detailed route
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_1_grt.def $(SDC_FILES) flow/setup.tcl flow/detailed_route.tcl $(KIT_VIEWS),$(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_route.log flow/detailed_route.tcl
 
-route: $(BUILD_DIR)/6_route.odb
+# Timing repair on the routed layout, fill, final DEF and netlist
+$(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
+	$(call stamp,$(BUILD_DIR)/6_route.def $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(KIT_VIEWS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT))
+
+$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/eco.stamp
+	$(PNR_RUN) -log $(BUILD_DIR)/6_2_eco.log flow/eco.tcl
+
+route: $(BUILD_DIR)/6_2_eco.odb
 
 # GDS merged with the kit's cell and SRAM layouts
 GDS_RUN := klayout -b
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
-$(BUILD_DIR)/route/final.gds: $(BUILD_DIR)/6_route.odb flow/gds.py
+$(BUILD_DIR)/route/final.gds: $(BUILD_DIR)/6_2_eco.odb flow/gds.py
 	$(GDS_RUN) -rd def_file=$(BUILD_DIR)/route/final.def -rd out=$@ \
 	  -rd lefs="$(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)" -rd gds="$(KIT_GDS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -r flow/gds.py > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
@@ -225,7 +238,7 @@ $(BUILD_DIR)/route/final.gds: $(BUILD_DIR)/6_route.odb flow/gds.py
 gds: $(BUILD_DIR)/route/final.gds
 
 # Picture of the routed layout for the README
-$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_route.odb flow/picture.tcl
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_2_eco.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD_DIR)/route/final.def PICTURE_FILE=$@ PICTURE_RESOLUTION=3.3 \
 	  $(PICTURE_RUN) flow/picture.tcl > $(BUILD_DIR)/final_picture.log 2>&1
 	convert $@ -strip -colors 32 PNG8:$@
@@ -243,13 +256,18 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
 
 picture: $(BUILD_DIR)/placed.png
 
+# Static drop estimate of the grid on the placed layout, fed at the taps
+DROP_STAGE ?= 4_place
+drop-estimate: $(BUILD_DIR)/$(DROP_STAGE).odb
+	DROP_STAGE=$(DROP_STAGE) $(PNR_RUN) -log $(BUILD_DIR)/drop_estimate.log flow/drop_estimate.tcl
+
 check-floorplan: $(BUILD_DIR)/4_place.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
 	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
 
 # Gate on the routed layout: timing at both corners on extracted wires,
 # constraints, macros, supplies, routes and router DRC against signoff/pending
-$(BUILD_DIR)/reports/route_checks.txt: $(BUILD_DIR)/6_route.odb flow/route_checks.tcl
+$(BUILD_DIR)/reports/route_checks.txt: $(BUILD_DIR)/6_2_eco.odb flow/route_checks.tcl
 	$(PNR_RUN) -log $(BUILD_DIR)/route_checks.log flow/route_checks.tcl
 
 flow-gate: $(BUILD_DIR)/reports/route_checks.txt
@@ -257,7 +275,7 @@ flow-gate: $(BUILD_DIR)/reports/route_checks.txt
 	  --log $(BUILD_DIR)/route_checks.log --drc $(BUILD_DIR)/reports/route_drc.rpt --pending signoff/pending
 
 # Scan-chain description for hand-off, from the final DEF
-scan-description: $(BUILD_DIR)/6_route.odb
+scan-description: $(BUILD_DIR)/6_2_eco.odb
 	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out scan/$(DESIGN_TOP)_chains.json
 
 # Checks of the project's own on the final layout; each runs, and any miss fails
@@ -281,7 +299,18 @@ SIM_SPEF ?= $(if $(filter $(BUILD_DIR)/route/final.v,$(SIM_NETLIST)),$(BUILD_DIR
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 SIM_ARGS = --netlist $(SIM_NETLIST) --layout-tool "$(POWER_RUN)" --build $(SIM_DIR)
-.PHONY: sim-reset sim-scan sim-mbist sim-mbist-power sim-checks
+.PHONY: sim-reset sim-scan sim-mbist sim-mbist-power sim-checks sim-workload
+SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
+  $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The workload on the RTL in four states: no control value may stay unknown
+sim-workload:
+	mkdir -p $(SIM_DIR)
+	$(SIM_RUN) +define+FUNCTIONAL $(SIM_MODELS) $(RTL_FILES) tb/irkutskel_dpp_tb.sv --top irkutskel_dpp_tb \
+	  +test=workload +load_period_ns=40 +period_ns=6.666 > $(SIM_DIR)/workload_four_state.log 2>&1 || true
+	grep -v '^- ' $(SIM_DIR)/workload_four_state.log | tail -4
+	grep -q '^BENCH PASS' $(SIM_DIR)/workload_four_state.log
 
 sim-reset:
 	status=0; \
@@ -303,6 +332,7 @@ sim-mbist-power: sim-mbist
 
 sim-checks:
 	status=0; \
+	$(MAKE) sim-workload || status=1; \
 	$(MAKE) sim-reset || status=1; \
 	$(MAKE) sim-scan || status=1; \
 	$(MAKE) sim-mbist-power || status=1; \
@@ -316,6 +346,7 @@ CI_EQUIV_BUDGET_S ?= 900
 
 ci:
 	python3 -m pytest -q model
+	$(MAKE) THREADS=8 sim-workload
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
@@ -337,4 +368,8 @@ signoff:
 clean-flow:
 	rm -rf $(BUILD_DIR)/*.odb $(BUILD_DIR)/*.def $(BUILD_DIR)/*.stamp $(BUILD_DIR)/synth
 
+# Run a layout script of one's own with the flow's settings, for trials
+pnr-script:
+	test -n "$(SCRIPT)"
+	$(PNR_RUN) -log $(basename $(SCRIPT)).log $(SCRIPT)
 FORCE:

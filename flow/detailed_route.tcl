@@ -26,15 +26,4 @@ if {!$guides} {
 detailed_route -output_drc [file join $reports route_drc.rpt] -droute_time_limit $::env(ROUTE_TIME_LIMIT) \
   -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
-# Fill the rows with plain fill cells; decap cells break the kit's M1.b rule
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-connect_supplies
-check_placement -verbose
-check_antennas
-
 save_stage 6_route
-
-# Final DEF and netlist for sign-off and hand-off
-file mkdir [file join $build_dir route]
-write_def [file join $build_dir route final.def]
-write_verilog -remove_cells {sg13g2_fill_*} [file join $build_dir route final.v]

@@ -23,48 +23,43 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set growth $::env(AREA_GROWTH)
+set frozen_area $::env(FROZEN_AREA_UM2)
 set aspect $::env(DIE_ASPECT)
 set die_limit [expr {$::env(DIE_AREA_LIMIT_MM2) * 1e6}]
-set synth_budget [expr {$::env(SYNTH_AREA_BUDGET_MM2) * 1e6}]
 
-puts [format "first synthesis: cells %.0f um2 (%.1f%% of the %.2f mm2 budget), macros %.0f um2" \
-  $cell_area [expr {100.0 * $cell_area / $synth_budget}] [expr {$synth_budget / 1e6}] $macro_area]
+puts [format "synthesis: cells %.0f um2, macros %.0f um2; frozen design %.0f um2 of cells and macros" \
+  $cell_area $macro_area $frozen_area]
 
-# Size the die for the planned utilization at the projected final area
+# Size the core for the planned utilization at the frozen design's area
 # The margins are whole sites (0.48) across and whole rows (3.78) up.
 set site_width 0.48
 set row_height 3.78
 set margin_x 10.08
 set margin_y 11.34
-set core_needed [expr {($cell_area * $growth + $macro_area) / $utilization}]
+set core_needed [expr {$frozen_area / $utilization}]
 set b [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_needed}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 
-# Cap the die at its limit; utilization then rises and the floorplan check fails
-if {$die_height * $die_height * $aspect > $die_limit} {
-  puts "WARNING: projected area needs a die over [expr {$die_limit / 1e6}] mm2, die capped"
-  set die_height [expr {sqrt(0.999 * $die_limit / $aspect)}]
-}
-
-# Snap the core to whole rows and sites
-set rows [expr {int(floor(($die_height - 2.0 * $margin_y) / $row_height))}]
+# Round the rows up, so that the frozen area lands at or under the target
+set rows [expr {int(ceil(($die_height - 2.0 * $margin_y) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set sites [expr {int(round(($aspect * $die_height - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
+if {$die_width * $die_height > $die_limit} {
+  error [format "die of %.0f um2 over the %.0f um2 limit" [expr {$die_width * $die_height}] $die_limit]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
   -site CoreSite
 
-puts [format "die %.2f x %.2f um (%.3f mm2, %.4f:1), core %.2f x %.2f um, planned utilization %.1f%%" \
+puts [format "die %.2f x %.2f um (%.3f mm2, %.4f:1), core %.2f x %.2f um, %d rows of %d sites, utilization %.2f%% at the frozen area" \
   $die_width $die_height [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}] \
-  $core_width $core_height \
-  [expr {100.0 * ($cell_area * $growth + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height $rows $sites [expr {100.0 * $frozen_area / ($core_width * $core_height)}]]
 
 # Lay tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -82,13 +77,13 @@ cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # Record the floorplan for its check
 set record [open [file join $build_dir floorplan.json] w]
-puts $record [format {{"synth_cell_area_um2": %.1f, "synth_area_budget_um2": %.1f, "macro_area_um2": %.1f,
- "area_growth": %s, "core_utilization_pct": %s, "die_aspect": %s, "die_area_limit_um2": %.1f,
+puts $record [format {{"synth_cell_area_um2": %.1f, "frozen_area_um2": %.1f, "macro_area_um2": %.1f,
+ "core_utilization_pct": %s, "die_aspect": %s, "die_area_limit_um2": %.1f,
  "die_width_um": %.3f, "die_height_um": %.3f, "core_width_um": %.3f, "core_height_um": %.3f,
  "margin_x_um": %.3f, "margin_y_um": %.3f, "macro_halo_um": %s, "west_region_um": %s, "macro_field_um": %s,
  "min_macro_gap_um": %s, "max_local_density_pct": %s,
  "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]}} \
-  $cell_area $synth_budget $macro_area $growth $::env(CORE_UTILIZATION) $aspect $die_limit \
+  $cell_area $frozen_area $macro_area $::env(CORE_UTILIZATION) $aspect $die_limit \
   $die_width $die_height $core_width $core_height $margin_x $margin_y $::env(MACRO_HALO) \
   $::env(WEST_REGION) $::env(MACRO_FIELD) $::env(MACRO_GAP) $::env(MAX_LOCAL_DENSITY)]
 close $record

@@ -56,9 +56,12 @@ foreach entry $captures {
 }
 puts "read capture registers held at their pins: [llength $held]"
 
-# Place globally, timing driven on ideal clocks
+# Place globally, timing driven on ideal clocks. The placer's own repairs are
+# not kept: on ideal clocks and rough wires they left 16,400 buffers (6.5% of
+# the cell area) that later stages did not need, and repair after legal
+# placement adds what the timing asks for.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
-  -pad_left 1 -pad_right 1
+  -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 # Free the capture registers for legalization
 foreach flop $held {

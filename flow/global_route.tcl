@@ -18,10 +18,14 @@ global_route -congestion_report_file [file join $reports grt_congestion.rpt] -ve
 # Repair on the global routes at both corners, with a setup margin for the
 # extracted wires: the long read-back and engine paths from the macro pins
 # time about 0.2 ns slower routed than on the global routes
+add_test_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
+repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION) -cap_margin $::env(CAP_MARGIN)
+
+# Keep the logic cones as synthesis built them, so that equivalence of the
+# routed netlist stays provable within its budget
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION) -skip_remap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 detailed_placement
 connect_supplies
@@ -37,6 +41,9 @@ check_antennas
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
   puts [format "corner %s: setup %.3f ns, hold %.3f ns" $corner [worst_slack max $corner] [worst_slack min $corner]]
+}
+foreach mode {func shift capture tap} {
+  puts "$mode: [electrical_violations $mode] pins over their slew, capacitance or fanout limit"
 }
 report_tns -max -digits 3
 report_design_area

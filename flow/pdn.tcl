@@ -14,7 +14,9 @@ define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::env(STRAP_WIDTH) -pitch $::env(STRAP_PITCH) \
   -spacing [expr {$::env(STRAP_PITCH) / 2.0 - $::env(STRAP_WIDTH)}] -offset $::env(STRAP_OFFSET) -extend_to_boundary
-add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+# Keep the via stacks 10 cuts wide, as under a 4 um strap, so that the wider
+# straps take no more tracks from Metal2 to Metal4
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1} -max_columns 10
 
 # Join the TopMetal1 straps east to west with Metal5 straps, so that the current
 # of each tap spreads over every strap and not through the Metal1 rails alone

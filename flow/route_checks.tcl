@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 6_2_eco
 set block [ord::get_db_block]
 set record [open [file join $build_dir reports route_checks.txt] w]
 
@@ -12,20 +12,41 @@ proc note {key value} {
   puts "$key $value"
 }
 
-# Time the extracted layout in the functional mode at both corners
+# Time the extracted layout in every mode at both corners
 # The rules are nominal; each corner reads them with its capacitance scaled
 # as sign-off does, 1.12 at slow and 0.88 at fast
+set test_modes {shift capture tap bist}
+add_test_modes $test_modes
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 set spef [file join $build_dir route final.spef]
 write_spef $spef
 foreach corner {slow fast} scale {1.12 0.88} {
   exec python3 scripts/scale_spef.py $spef $spef.$corner $scale >@ stdout
-  read_spef -corner $corner $spef.$corner
+  foreach scene [sta::scenes] {
+    if {[string match *$corner [$scene name]]} {
+      read_spef -corner [$scene name] $spef.$corner
+    }
+  }
 }
 foreach corner {slow fast} {
   note setup_wns_${corner}_ns [worst_slack max $corner]
   note hold_wns_${corner}_ns [worst_slack min $corner]
 }
+foreach mode $test_modes {
+  foreach corner {slow fast} {
+    note setup_wns_${mode}_${corner}_ns [worst_slack max ${mode}_${corner}]
+    note hold_wns_${mode}_${corner}_ns [worst_slack min ${mode}_${corner}]
+  }
+}
+foreach mode [concat func $test_modes] {
+  note electrical_violations_$mode [electrical_violations $mode]
+}
+
+# Keep the ten worst setup endpoints at slow and the three worst paths in full
+set paths [file join $build_dir reports worst_setup_paths.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $paths
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 >> $paths
 with_output_to_variable text {report_tns -max -digits 3}
 regexp {(-?[0-9.]+)\s*$} [string trim $text] whole tns
 note setup_tns_ns $tns

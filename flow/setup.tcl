@@ -52,7 +52,15 @@ proc scale_corner_rc {} {
   set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
   set lines [split [read $rc_file] "\n"]
   close $rc_file
-  foreach corner {slow fast} scale {1.12 0.88} {
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    if {[string match *slow $corner]} {
+      set scale 1.12
+    } elseif {[string match *fast $corner]} {
+      set scale 0.88
+    } else {
+      continue
+    }
     foreach line $lines {
       if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line]} continue
       set words [regexp -inline -all {\S+} $line]
@@ -65,25 +73,69 @@ proc scale_corner_rc {} {
   }
 }
 
-# Read a stage's database and its timing views. Behind the clock tree the
+# Read a stage's database and its timing views. Wire estimates follow the
+# extraction rules: on the platform's layer values alone the tree was
+# balanced to 0.07 ns at slow and came out 0.34 ns wide once extracted,
+# because those values overstate the long western trunks. Behind the clock tree the
 # SDC is read with the tree marked built, so that port budgets count from the
-# mean clock arrival, and the clocks are propagated.
+# mean clock arrival, and the clocks are propagated. The constraints form the
+# mode named after their file, whose scenes are the corners slow and fast.
 proc load_stage {name {sdc ""}} {
   global build_dir
   if {$sdc eq ""} {
     set sdc $::env(SDC_FILE)
   }
   read_db [file join $build_dir $name.odb]
+  set_mode [file rootname [file tail $sdc]]
   source $::env(PLATFORM_DIR)/setRC.tcl
   scale_corner_rc
+  set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
   read_sdc $sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
 }
 
+# Add the scan and TAP modes beside the functional one, each with a slow and
+# a fast scene, so that repairs and reports also see nets that the functional
+# case analysis holds constant, such as the scan outputs. Commands then go
+# back to the functional mode.
+proc add_test_modes {{modes {shift capture tap}}} {
+  set slow_libs [concat [list $::env(STDCELL_LIB)] $::env(MACRO_LIBS)]
+  set fast_libs [concat [list $::env(STDCELL_FAST_LIB)] $::env(MACRO_FAST_LIBS)]
+  foreach mode $modes {
+    read_sdc -mode $mode [file join constraints $mode.sdc]
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+  }
+  set_mode func
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_corner_rc
+}
+
+# Count the pins over their slew, capacitance or fanout limit in one mode
+proc electrical_violations {mode} {
+  set_mode $mode
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3}
+  set_mode func
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  if {$count} {
+    puts $text
+  }
+  return $count
+}
+
 # Write the clock arrival, early and late, of every register and SRAM clock
-# pin at each corner
+# pin at each corner of the functional mode
 proc write_clock_arrivals {path} {
   set out [open $path w]
   puts $out "clock\tcorner\tkind\tpin\tearly_ns\tlate_ns"
@@ -100,11 +152,11 @@ proc write_clock_arrivals {path} {
       }
     }
     foreach {pin kind} $pins {
-      foreach scene [sta::scenes] {
-        with_output_to_variable text [list report_arrival -scene [$scene name] -digits 4 $pin]
+      foreach scene {slow fast} {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
         set at [string first $head $text]
         if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
-          puts $out [join [list $name [$scene name] $kind [get_full_name $pin] $early $late] "\t"]
+          puts $out [join [list $name $scene $kind [get_full_name $pin] $early $late] "\t"]
         }
       }
     }
@@ -114,7 +166,7 @@ proc write_clock_arrivals {path} {
 
 # Worst slack over the path groups at one corner, setup (max) or hold (min)
 proc worst_slack {path_delay corner} {
-  with_output_to_variable text [list report_checks -path_delay $path_delay -scenes $corner -format slack_only -digits 3]
+  with_output_to_variable text [list report_checks -path_delay $path_delay -scenes $corner -format slack_only -digits 4]
   set worst {}
   foreach line [split $text "\n"] {
     if {[regexp {^\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line whole slack]} {

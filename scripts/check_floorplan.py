@@ -8,7 +8,7 @@ import sys
 
 TARGET_UTILIZATION = 62.0
 PLANNED_TOLERANCE = 1.0
-DIE_LIMIT_UM2 = 7.0e6
+DIE_LIMIT_UM2 = 6.625e6
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 MIN_MACRO_GAP = 1.0
@@ -133,8 +133,8 @@ def main():
     margin_y = settings["margin_y_um"]
     core = [die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_x, die_y1 - margin_y]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    checker.check(die_area < DIE_LIMIT_UM2, f"die {die_width:.2f} x {die_height:.2f} um = {die_area / 1e6:.3f} mm2, "
-                  f"limit {DIE_LIMIT_UM2 / 1e6:.1f} mm2")
+    checker.check(die_area <= DIE_LIMIT_UM2, f"die {die_width:.2f} x {die_height:.2f} um = {die_area:.0f} um2, "
+                  f"limit {DIE_LIMIT_UM2:.0f} um2")
     aspect = die_width / die_height
     checker.check(abs(aspect / ASPECT - 1.0) <= ASPECT_TOLERANCE,
                   f"die aspect {aspect:.4f}:1, target {ASPECT}:1 within {100 * ASPECT_TOLERANCE:.1f}%")
@@ -168,10 +168,10 @@ def main():
     # Utilization: planned from the first synthesis, and as placed
     checker.check(float(settings["core_utilization_pct"]) == TARGET_UTILIZATION,
                   f"flow's target utilization {settings['core_utilization_pct']}%, specification {TARGET_UTILIZATION}%")
-    planned = 100.0 * (settings["synth_cell_area_um2"] * settings["area_growth"] + macro_area) / core_area
+    planned = 100.0 * settings["frozen_area_um2"] / core_area
     checker.check(abs(planned - TARGET_UTILIZATION) <= PLANNED_TOLERANCE,
-                  f"utilization at the projected final area {planned:.1f}% "
-                  f"(first synthesis x {settings['area_growth']} plus macros), "
+                  f"utilization at the frozen design's area {planned:.2f}% "
+                  f"({settings['frozen_area_um2'] / 1e6:.3f} mm2 of cells and macros), "
                   f"{TARGET_UTILIZATION}% within {PLANNED_TOLERANCE} point")
     placed = 100.0 * (cell_area + macro_area) / core_area
     checker.check(placed <= TARGET_UTILIZATION + PLANNED_TOLERANCE,

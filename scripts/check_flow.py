@@ -9,8 +9,12 @@ import sys
 DESIGN = "irkutskel_dpp"
 SDC_WARNING = re.compile(r"\[WARNING STA-\d+\].*(not found|matches no|matched no|no such)", re.I)
 DRC_ENTRY = re.compile(r"^\s*violation type", re.I)
-REQUIRED = ["setup_wns_slow_ns", "setup_wns_fast_ns", "hold_wns_slow_ns", "hold_wns_fast_ns", "setup_tns_ns",
-            "unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "unrouted_nets"]
+TEST_MODES = ["shift", "capture", "tap", "bist"]
+REQUIRED = (["setup_wns_slow_ns", "setup_wns_fast_ns", "hold_wns_slow_ns", "hold_wns_fast_ns", "setup_tns_ns",
+             "unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "unrouted_nets"]
+            + [f"{kind}_wns_{mode}_{corner}_ns" for kind in ("setup", "hold") for mode in TEST_MODES
+               for corner in ("slow", "fast")]
+            + [f"electrical_violations_{mode}" for mode in ["func"] + TEST_MODES])
 
 
 def read_pending(path):
@@ -78,6 +82,17 @@ def main():
             key = f"{DESIGN}:slack:{path_delay}/func/{corner}"
             note = " (listed as pending)" if slack < 0 and listed(pending, key) else ""
             require(slack >= 0 or listed(pending, key), f"{kind} slack {slack:.3f} ns at {corner}{note}")
+            for mode in TEST_MODES:
+                slack = values[f"{kind}_wns_{mode}_{corner}_ns"]
+                key = f"{DESIGN}:slack:{path_delay}/{mode}/{corner}"
+                note = " (listed as pending)" if slack < 0 and listed(pending, key) else ""
+                require(slack >= 0 or listed(pending, key), f"{kind} slack {slack:.3f} ns in {mode} at {corner}{note}")
+    for mode in ["func"] + TEST_MODES:
+        count = values[f"electrical_violations_{mode}"]
+        key = f"{DESIGN}:electrical:{mode}"
+        note = " (listed as pending)" if count and listed(pending, key) else ""
+        require(count == 0 or listed(pending, key),
+                f"{count:.0f} pins over their slew, capacitance or fanout limit in {mode}{note}")
 
     print("flow gate: FAIL" if failures else "flow gate: PASS")
     return 1 if failures else 0
