@@ -340,8 +340,7 @@ sim-checks:
 
 # Continuous integration: model checks, bench, the flow through detailed
 # routing with its gate, constraints on the placed layout, and equivalence
-# An undecided proof stays open in CI only while the pending list names it;
-# a netlist found unequal always fails.
+# Only a decided proof passes: an undecided one fails as a difference does
 CI_EQUIV_BUDGET_S ?= 900
 
 ci:
@@ -350,13 +349,7 @@ ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
-	$(MAKE) THREADS=8 EQUIV_BUDGET_S=$(CI_EQUIV_BUDGET_S) equiv || { \
-	  status=$$(cat $(BUILD_DIR)/equiv/status 2>/dev/null || echo 1); \
-	  if [ "$$status" = 2 ] && grep -q '^equivalence ' signoff/pending; then \
-	    echo "equivalence undecided within $(CI_EQUIV_BUDGET_S) s: open, listed in signoff/pending"; \
-	  else \
-	    echo "equivalence failed (exit $$status)"; exit 1; \
-	  fi; }
+	$(MAKE) THREADS=8 EQUIV_BUDGET_S=$(CI_EQUIV_BUDGET_S) equiv
 
 # Whole build from a clean checkout to GDS, then sign-off and the own checks
 signoff:
