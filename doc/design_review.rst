@@ -3,8 +3,11 @@ Irkutskel-DPP design review
 
 The plan was read against the requirements by reviewers who had no part in
 it. They worked concrete cases through the plan and recomputed its budgets.
-A second reading of the plan added the cases DR-14 to DR-19, and a review of
-the changes made during implementation added DR-20 to DR-26. Each row gives the
+A second reading of the plan added the cases DR-14 to DR-19, a review of
+the changes made during implementation added DR-20 to DR-26, and a review of
+the closure changes (the outline at 62%, power over the full-rate window and
+the TDO enable) added DR-27 to DR-30. DR-31 was found by the four-state
+simulation of the workload. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -197,15 +200,64 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - ``reset_lengths`` run: page 11 kept across ``rst_n``
    * - DR-25
      - ``tdo`` has no enable output, where 1149.1 asks for high impedance
-       outside the shift states.
+       outside the shift states, so the block cannot share the chip's TDO
+       driver.
      - low
-     - None in the block: the port list is fixed. ``tdo`` is 0 outside the
-       shift states and after ``trst_n``, and the integration notes give the
-       pad's enable to the chip.
-     - ``tap`` run; four-state reset check
+     - ``tdo_en`` is added beside ``tdo``, high only in Shift-IR and
+       Shift-DR, from a falling-edge stage that changes with ``tdo`` and
+       stays out of the chains.
+     - ``tap`` run checks ``tdo_en`` in every TAP state and cycle; four-state
+       reset check
    * - DR-26
      - The fine-phase search never reads ``REF_EDGE_15``, so its register
        served no function.
      - low
      - The table has 15 entries; 0x04F is unlisted and reads 0.
      - ``regs`` run and the register port unit bench
+   * - DR-27
+     - Sign-off's power moved from the whole-run average (127 mW) to the
+       full-rate window (about 164 mW). The grid of the first full pass then
+       gives about 1.68% drop on VDD and 1.73% on VSS against 1.6%, and denser
+       Metal5 straps would cost the only signal layer over the macros.
+     - high
+     - The TopMetal1 straps are 8 um wide instead of 4 um, with the via stacks
+       below them kept 10 cuts wide. The drop estimate on the placed layout
+       gives 0.70 times the drop of 4 um straps.
+     - sign-off's power and ir checks over the full-rate window on the final
+       layout; run record of the grid
+   * - DR-28
+     - MBIST draws about 75 mW in the group 1 SRAMs of the southern bins, so
+       the three south taps carry more than their share, and the drop there
+       can reach about 2.2% at 1.25 times full-rate power while the
+       functional current map passes.
+     - medium
+     - The grid keeps margin (DR-27), and sign-off's power and ir checks run
+       once on the MBIST run of the final netlist, with the drop scaled to
+       1.25 times full-rate power held to 2%.
+     - sign-off's power and ir checks on the MBIST run, recorded with its
+       figure
+   * - DR-29
+     - The power sources were typed in at y = 2038.7 um, outside a die sized
+       to the new outline, so the ir check would stop with an error.
+     - low
+     - Each rail is fed at its block pins, the six TopMetal1 taps that the
+       grid stage places on the straps.
+     - sign-off's ir check on the re-sized layout
+   * - DR-30
+     - ``tdo_en`` must stay out of the location-ordered chains like the
+       ``tdo`` stage, meet the 45% budget in every mode and be known after
+       reset, and the four-state reset check did not watch it.
+     - low
+     - The falling-edge stage is left out of the chains and listed in the
+       scan description. The reset check watches ``tdo_en``.
+     - ``tap`` run; four-state reset check; scan-shift simulation; scan
+       description
+   * - DR-31
+     - The MBIST run level in the TAP had no reset, so in four-state
+       simulation the start request, the sequencer's take and the STATUS
+       queue level were unknown from the first event until the TAP first
+       wrote the level.
+     - medium
+     - ``trst_n`` clears the run level. A running self-test ignores the fall,
+       because only a rise starts one.
+     - four-state run of the workload; ``mbist`` run

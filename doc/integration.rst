@@ -2,84 +2,270 @@ Irkutskel-DPP integration notes
 ===============================
 
 Irkutskel-DPP is one hard block of the detector-module chip. It sits between
-the ADC block on its west side and the coincidence unit on its east side, and
-it is delivered as a GDS with its LEF, Liberty, netlist, SPEF and SDC. This
-page gives what you need to place it, feed it and connect it.
+the ADC block on its west side and the coincidence unit on its east side. You
+place it as delivered, with the ADC bus facing west, feed it at its supply
+taps on the north and south edges, and connect its signal pins at the edges.
 
 Outline and pins
 ----------------
 
-The block is a rectangle 1.6 times as wide as tall, about 3.27 x 2.04 mm
-(6.69 mm2, run ``place_1``). Its pins are on Metal2 to Metal4 at the edges:
+The block is a rectangle of 3253.92 x 2033.64 um (6.617 mm2), 1.6 times as
+wide as tall, with its origin at the south-west corner. The specification
+derives the size in its section Floorplan. Inside the outline the block uses
+Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and the
+abstract (LEF) blocks Metal1 to TopMetal1 over the whole die. TopMetal2 is
+left to the chip.
 
-========== ======================================================================
-Edge       Pins
-========== ======================================================================
-west       ``adc_data[191:0]`` in channel order with channel 0 at the south end,
-           ``adc_valid``
-east       ``evt_data[63:0]``, ``evt_valid``
-north      clocks and resets, register port, TAP, ``test_mode``, ``scan_en``,
-           ``scan_in[15:0]``, ``scan_out[15:0]``
-south      supply taps only
-========== ======================================================================
+Every signal pin is a shape 0.2 um wide and 1 um deep at the die edge, on the
+routing track grid. Connect to it on its own layer from outside the die.
 
-Signals inside the block use Metal1 to Metal5. TopMetal1 carries the block's
-supply straps, and TopMetal2 is left to the chip.
+========== ========= ===== ======================================================================
+Side       Layer     Pins  Pins, in order
+========== ========= ===== ======================================================================
+west       Metal3    193   ``adc_data[0]`` to ``adc_data[95]``, ``adc_valid``, ``adc_data[96]`` to
+                           ``adc_data[191]``, from the south, over the full height of the core
+east       Metal3    65    ``evt_data[0]`` to ``evt_data[63]``, ``evt_valid``, from the south,
+                           over the middle half of the height
+north      Metal2    123   ``clk``, ``rst_n``, ``clk_reg``, ``rst_reg_n``, the register port,
+                           ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``,
+                           ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from the west,
+                           within 1310 um of the die's west edge
+north      TopMetal1 6     supply taps, three for each rail
+south      TopMetal1 6     supply taps, three for each rail
+========== ========= ===== ======================================================================
+
+The position, width and layer of every pin are in the document
+*Irkutskel-DPP pin table*, which is generated from the routed layout. The
+ports and their functions are in the document *Irkutskel-DPP interface*,
+section Ports.
 
 Supply
 ------
 
-The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Each rail
-enters at six TopMetal1 taps, three on the north edge and three on the south
-edge at about 1/6, 1/2 and 5/6 of the width. Connect the chip's TopMetal2 grid
-to every tap. The block's own static drop is held to 1.6% of the supply at
-full-rate power, which is 2% at the 1.25 times full-rate peak. The chip's grid
-adds its own drop on top, so the chip's budget must leave that share to the
-block.
+The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``.
+Each rail enters at six taps on TopMetal1, each 8.0 um wide and 5 um long,
+at the ends of the block's TopMetal1 straps. The south taps span y = 0 to
+5 um and the north taps y = 2028.64 to 2033.64 um.
+
+====== ====================================================
+Rail   Tap centres in x (um), north and south alike
+====== ====================================================
+VDD    515.08, 1649.08, 2707.48
+VSS    552.88, 1611.28, 2745.28
+====== ====================================================
+
+Connect the chip's TopMetal2 grid to every tap. The block's static drop is
+computed with the current entering at these twelve taps alone. It is held to
+1.6% of the supply on each rail at full-rate power, which is 2% at the
+1.25 times full-rate peak. The drop of the chip's grid adds to that of the
+block, so the chip's drop budget must leave the block its share.
 
 Clocks and resets
 -----------------
 
-``clk`` (150 MHz), ``clk_reg`` (25 MHz) and ``tck`` (20 MHz) are independent
-and asynchronous to each other. The block divides and generates no clock.
-Drive each clock from a buffer of drive strength 4 or less at the pin, as the
-port constraints assume (``sg13g2_buf_4``, 20 fF of load).
+============ ============ ============ ============================================
+Clock port   Period       Scan period  Logic
+============ ============ ============ ============================================
+``clk``      6.666 ns     20 ns        datapath, tables, MBIST, settings
+``clk_reg``  40 ns        20 ns        register port handshake and staging
+``tck``      50 ns        20 ns        TAP controller and its data registers
+============ ============ ============ ============================================
 
-The resets are asynchronous and active low. Their minimum lengths and what
-each does alone are in *Irkutskel-DPP interface*, section Resets seen from
-the ports. Release ``rst_n`` and ``rst_reg_n`` together at power-up, after all
-three clocks run.
+In use the three clocks are independent and asynchronous to each other. On
+the tester, in the shift and capture modes, all three ports take one 50 MHz
+clock in phase. The block divides and generates no clock. The constraints
+assume that every input is driven by an ``sg13g2_buf_4`` and that every output
+drives 20 fF.
+
+The resets are asynchronous and active low. What each does alone is in the
+document *Irkutskel-DPP interface*, section Resets seen from the ports.
+
+============= ======== ================= ============================================
+Reset         Domain   Minimum length    Release
+============= ======== ================= ============================================
+``rst_n``     clk      160 ns            synchronized in the block
+``rst_reg_n`` clk_reg  80 ns             synchronized in the block
+``trst_n``    tck      100 ns            asynchronous, with ``tms`` held high
+============= ======== ================= ============================================
+
+The minimum lengths count with the clocks running, because the resets clear
+synchronizers and handshakes in every clock they reach. ``rst_n`` must last
+24 ``clk`` cycles and 4 ``clk_reg`` cycles, which 160 ns covers at the
+functional rates. Keep ``tms`` high while ``trst_n`` is released, so that the
+TAP stays in Test-Logic-Reset. With ``test_mode`` high the reset
+synchronizers are bypassed, and the tester then changes the resets only while
+the clocks are stopped.
 
 Timing at the pins
 ------------------
 
-============ ================================================================
-Interface    Budget outside the block
-============ ================================================================
-ADC          input delay 2.7 ns after ``clk``
-event        output delay 3.3 ns before the next ``clk``
-register     16 ns on ``clk_reg`` for inputs and outputs
-TAP, scan    45% of the clock period; ``tdo`` changes on the falling edge
-============ ================================================================
+Input budgets are the time that the chip may spend after a clock edge before
+the input settles at the pin. Output budgets are the time that the chip needs
+after the pin, before the next edge. Hold is checked against a delay of 0 at
+every pin.
 
-The port budgets count from the mean arrival of the block's clock at its port
-registers, as the constraints in ``constraints/`` state.
+=================================================== ============ ================= ===================
+Pins                                                Clock        func, bist, tap   shift, capture
+=================================================== ============ ================= ===================
+``adc_data``, ``adc_valid`` (in)                    ``clk``      2.7 ns            9.0 ns
+``evt_data``, ``evt_valid`` (out)                   ``clk``      3.3 ns            9.0 ns
+``reg_req``, ``reg_we``, ``reg_addr``,              ``clk_reg``  16 ns             9.0 ns
+``reg_wdata`` (in)
+``reg_ack``, ``reg_rdata`` (out)                    ``clk_reg``  16 ns             9.0 ns
+``tms``, ``tdi`` (in)                               ``tck``      22.5 ns           9.0 ns
+``tdo``, ``tdo_en`` (out)                           ``tck``      22.5 ns           9.0 ns
+``test_mode``, ``scan_en``, ``scan_in`` (in)        ``clk``      3.0 ns            9.0 ns
+``scan_out`` (out)                                  ``clk``      3.0 ns            9.0 ns
+=================================================== ============ ================= ===================
+
+The ADC, event and register port budgets are the block's locked limits. The
+TAP and scan pins, and every pin in the shift and capture modes, get 45% of
+their clock's period. ``tdo`` and ``tdo_en`` change on the falling edge of
+``tck`` and are taken on its next rising edge. Each reset is bounded from its
+pin by one period of the clock it resets, in every mode, and has no hold check
+because it is asserted at any time.
+
+The budgets count from the clock edge as it reaches the block's own
+registers, at the mean arrival of the clock tree, which is about 2.1 ns after
+the ``clk`` pin at the slow corner. They do not count from the clock pin. The
+block was timed with a setup uncertainty of 0.2 ns, a hold uncertainty of
+0.05 ns and 5% on-chip variation on cells and wires. Time the chip with the
+Liberty models of the block, whose arcs run from the clock pin and so include
+the insertion delay.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` must be tied low in use. On the tester all three
-clock ports take one 50 MHz clock. Sixteen scan chains run from ``scan_in[i]``
-to ``scan_out[i]``. The memory self-test is started and read through the TAP,
-with the instructions listed in *Irkutskel-DPP interface*, section TAP. The
-manufacturer field of IDCODE is 0 and must be set for the chip. ``tdo`` has
-no enable output and is driven 0 outside the shift states, so the chip's TDO
-pad takes its enable from the chip's own TAP state or stays enabled.
+The five modes and the levels of ``test_mode`` and ``scan_en`` in each are in
+the document *Irkutskel-DPP specification*, section Modes. Tie ``test_mode``
+and ``scan_en`` low in use.
+
+Scan
+   Scan shift runs with ``test_mode`` and ``scan_en`` high and the three clock
+   ports on the tester clock. Sixteen chains run from ``scan_in[i]`` to
+   ``scan_out[i]``. Chains 0 to 13 hold 817 flip-flops and chains 14 and 15
+   hold 816, so 817 shift cycles load every chain. Chain 0 starts with the
+   ``tck`` flip-flops and chain 1 with the ``clk_reg`` flip-flops, and each
+   has a lockup latch (``sg13g2_dllrq_1``) where it changes to ``clk``. The
+   latch is transparent while its launching clock is low, so the bit crosses
+   half a cycle later and the next clock cannot race it. Every other chain
+   holds ``clk`` flip-flops only. Capture runs with ``test_mode`` high and
+   ``scan_en`` low, with the synchronizers and reset synchronizers bypassed.
+   The falling-edge ``tdo`` and ``tdo_en`` stages of the TAP are in no chain,
+   because the kit has no falling-edge scan flip-flop. Each ``scan_out`` is
+   gated with ``test_mode``, so it stays low in use.
+
+   The scan-chain description lists each chain's cells in shift order from
+   ``scan_in``, its clock segments and lockup latches, and the stages kept
+   out of the chains with the reason. ``make scan-description`` writes it to
+   ``scan/irkutskel_dpp_chains.json``, and the hand-off carries a copy.
+
+TAP
+   The TAP follows 1149.1 with a 4-bit instruction register. ``tdo`` and
+   ``tdo_en`` change on the falling edge of ``tck``, ``tdo_en`` is high only in
+   Shift-IR and Shift-DR, and ``tdo`` is 0 whenever ``tdo_en`` is low. Connect
+   ``tdo_en`` to the enable of the chip's TDO driver, which must be high
+   impedance outside the shift states.
+
+   ============== ======= ====== ===========================================
+   Instruction    Code    Length Data register
+   ============== ======= ====== ===========================================
+   IDCODE         0b0001  32     0x1D9D0001, selected after Test-Logic-Reset
+   MBIST_CTRL     0b0100  1      MBIST run level, a rise starts a self-test
+   MBIST_STATUS   0b0101  40     result of the last self-test
+   BYPASS         0b1111  1      bypass, also selected by every other code
+   ============== ======= ====== ===========================================
+
+   The maker field of IDCODE is 0. It is a constant of the RTL, so another
+   value needs a new build of the block.
+
+Memory self-test
+   The self-test runs March C- and a checkerboard pass on all 21 macros in two
+   groups, with ``clk`` running at up to 150 MHz and ``rst_n`` released. It
+   runs with ``test_mode`` low in use and with ``test_mode`` high on the
+   tester (the tap mode).
+
+   1. Select MBIST_CTRL, shift in 1 and pass Update-DR. A test starts on a
+      rise of the run level, so write 0 first if the last write was 1.
+      ``trst_n`` also clears the run level.
+   2. Wait at least 10,000 ``clk`` cycles. The test takes about 8,200 and is
+      held to at most 10,000. It starts once the search sequencer and the
+      formatter are idle.
+   3. Select MBIST_STATUS, pass Capture-DR and shift out 40 bits, least
+      significant bit first. Capture again while ``busy`` is 1.
+   4. The macros pass when ``done`` is 1 and ``fail`` and ``aborted`` are 0.
+
+   The TAP holds the result until the next test starts, but ``done`` follows
+   the core and reads 0 after ``rst_n``.
+
+   ======= ==============================================================
+   Bits    Field of MBIST_STATUS
+   ======= ==============================================================
+   0       ``busy``, a self-test is running
+   1       ``done``, the last self-test finished
+   2       ``fail``, the last self-test found a fault
+   3       ``aborted``, the last self-test was cut short by ``rst_n``
+   24..4   fail bit of each page (page ``p`` in bit ``4 + p``)
+   29..25  first failing page
+   37..30  first failing address
+   39..38  0
+   ======= ==============================================================
+
+   Pages 0 to 15 are the 256x64 macros (bin ``d``, macro ``m`` at page
+   ``4d + m``), pages 16 to 19 the 256x16 of each bin and page 20 the 256x32.
+   The self-test leaves its pattern in every table and clears ``CTRL.run``, so
+   reload the tables through the register port and set ``CTRL.run`` again
+   before events are taken. Events that arrive while it runs are dropped and
+   counted in ``MBIST_DROPS``.
 
 Hand-off views
 --------------
 
-The hand-off views are the GDS, LEF, Liberty for each corner, the final
-netlist, the SPEF for each corner and the SDC of each mode. The Makefile builds
-them from the routed database. The README lists which of them exist in the
-current state of the block and what is still open.
+``make handoff`` builds the views from the routed layout into
+``build/flow/handoff`` and reads each of them back. It needs the routed
+layout (``make route``) and the static drop results of a sign-off run in
+``build/signoff_full/ir``, which ``make signoff`` writes. ``make gds`` and
+``make scan-description`` build the GDS and the scan-chain description on
+their own.
+
+=================== ============================================= ===============================================
+View                File                                          Contents
+=================== ============================================= ===============================================
+layout              ``irkutskel_dpp.gds``                         the final layout merged with the kit's cell and
+                                                                  SRAM layouts (``make gds``)
+abstract            ``irkutskel_dpp.lef``                         outline, pins as placed, Metal1 to TopMetal1
+                                                                  blocked over the die
+timing models       ``irkutskel_dpp_slow.lib``, ``_typ.lib``,     the routed block on its parasitics in the
+                    ``_fast.lib``                                 functional mode, at 1.08 V and 125 C, 1.2 V and
+                                                                  25 C, and 1.32 V and -40 C (the SRAM views of
+                                                                  the fast model are at -55 C)
+netlist             ``irkutskel_dpp.v``                           without the physical-only cells (fill)
+physical netlist    ``irkutskel_dpp_physical.v``                  every placed cell
+parasitics          ``irkutskel_dpp_typ.spef``, ``_slow.spef``,   extracted at nominal capacitance, and scaled
+                    ``_fast.spef``                                by 1.12 and 0.88 as sign-off reads the corners
+constraints         ``irkutskel_dpp_func.sdc``, ``_shift.sdc``,   each mode's constraints in plain SDC, as the
+                    ``_capture.sdc``, ``_tap.sdc``, ``_bist.sdc`` layout was timed
+scan chains         ``irkutskel_dpp_chains.json``                 the scan-chain description of the routed layout
+timing reports      ``timing/summary_CORNER.txt``,                slack of every mode at each corner, read back
+                    ``timing/MODE_CORNER.rpt``                    from the netlist, parasitics and constraints,
+                                                                  with the worst endpoints and paths
+drop report         ``drop/drop_report.txt``                      static drop of each rail from sign-off's run
+drop maps           ``drop/VDD_drop.png``, ``drop/VSS_drop.png``  drop over the die for each rail
+checksums           ``SHA256SUMS``                                SHA-256 of the views and the drop files
+=================== ============================================= ===============================================
+
+The read-back checks the abstract's pins against the DEF, the Liberty pins
+against the abstract, both netlists against the DEF, the constraints for
+plain SDC, the GDS against the DEF and the chains against the netlist. It
+also times the netlist in every mode and matches the slack with the flow's,
+and links the abstract and each timing model as a macro in a small top. Any failed check
+fails ``make handoff``, and the checksums are written only when every check
+passes. The hand-off folder holds generated views only and is not kept in
+the repository.
+
+Status
+------
+
+Whether the delivered layout is signed off, and which items are still open,
+is stated in the README of the repository. Nothing in this document claims
+sign-off.

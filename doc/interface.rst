@@ -201,7 +201,8 @@ MBIST_STATUS 0b0101 40     captured status, below
 BYPASS       0b1111 1      bypass; every other code selects it too
 ============ ====== ====== ==================================================
 
-The maker field of IDCODE is 0 and is set at chip integration.
+The maker field of IDCODE is 0. It is a constant of the TAP, so a chip that
+needs its own code takes a new build of the block.
 
 MBIST_STATUS, shifted out least significant bit first:
 

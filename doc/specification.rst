@@ -469,3 +469,292 @@ capture  1         0       idle          all three 20 ns, related
 bist     0         0       running       as func
 tap      1         0       free          as func, with the resets driven directly
 ======== ========= ======= ============= ========================================
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east. Samples enter on the
+west edge and are processed in a region along the west side, the search runs
+in a field of macros in the middle of the die, and event words leave on the
+east edge. Clocks, resets, the register port and the test pins enter on the
+north edge, over the west region and the west end of the field. The south
+edge carries supply taps only.
+
+.. code-block:: text
+
+    north: clocks, resets, register port, TAP, test_mode, scan_en, scan_in, scan_out
+   +----------------+------------------------------------------------------------+------+
+   |                | [256x64 R0]     :   [256x64 R0]     :   [256x16 R0]   bin 3 |      |
+   |                |                  engine channel 3                          |      |
+   |                | [256x64 MX]     :   [256x64 MX]     :                       |      |
+   | west region    | [256x64 R0]     :   [256x64 R0]     :   [256x16 R0]   bin 2 |      |
+   | adc_rx         |                  engine channel 2                          | east |
+   | chan_fe x16    | [256x64 MX]     :   [256x64 MX]     :  [256x32 MX]          |      |
+   | settings       |                                                            |      |
+   |                |   bins 1 and 0 alike, bin 0's lower row on the south edge  |      |
+   +----------------+------------------------------------------------------------+------+
+    south: supply taps only                       ':' spines between the macro columns
+
+Die size
+   The outline is fixed from the measured area of the frozen design,
+   4,028,118 um2 of cells and macros as placed and routed in its first full
+   pass (layout ``route_6``). At 62% utilization the core needs
+   4,028,118 / 0.62 = 6,496,965 um2. The die is 1.6 times as wide as tall, and
+   its margins around the core are 21 sites (10.08 um) on the west and east
+   sides and 3 rows (11.34 um) on the south and north. That gives a die about
+   2032.7 um high, which is rounded to whole rows and sites as follows.
+
+   ============================= ============== ===============================================
+   Quantity                      Value          Derivation
+   ============================= ============== ===============================================
+   rows                          532            (2032.74 - 2 x 11.34) / 3.78 = 531.8, rounded up
+   core height                   2010.96 um     532 x 3.78
+   die height                    2033.64 um     2010.96 + 2 x 11.34
+   sites per row                 6,737          (1.6 x 2033.64 - 2 x 10.08) / 0.48, rounded
+   core width                    3233.76 um     6,737 x 0.48
+   die width                     3253.92 um     3233.76 + 2 x 10.08
+   die area                      6,617,302 um2  under the goal of 6,625,000 um2
+   utilization at frozen area    61.94%         4,028,118 / (3233.76 x 2010.96)
+   ============================= ============== ===============================================
+
+   The rows are rounded up, so that the frozen area lands at or just under 62%.
+   The closed layout holds fewer repair buffers than ``route_6``, so its
+   utilization is about 60.7%. The floorplan check fails a placed layout above
+   63%.
+
+Regions
+   The core is cut into three regions from west to east. The x positions
+   below are in die coordinates.
+
+   ============ ====================== ========== ====================================================
+   Region       x (um)                 Width (um) Contents
+   ============ ====================== ========== ====================================================
+   west         10.08 to 760.08        750        ``adc_rx``, the channel front ends and the
+                                                  settings
+   macro field  760.08 to 3060.08      2300       the 21 macros in four bands, the engines, the spines
+   east         3060.08 to 3243.84     183.76     what remains, between the field and the event pins
+   ============ ====================== ========== ====================================================
+
+   The flow keeps at least 150 um for the east region (``EAST_REGION``) and
+   would shorten the field on a narrower core.
+
+Macro columns and spines
+   The field holds three columns of macros with two north-south spines between
+   them. The 256x64 is 784.48 x 118.78 um, the 256x16 is 236.8 x 118.78 um and
+   the 256x32 is 416.64 x 118.78 um. Each spine takes half of what the macros
+   leave of the field, (2300 - 2 x 784.48 - 236.8) / 2 = 247.12 um. The spines
+   let wires and cells cross the field from north to south, because a macro
+   blocks Metal1 to Metal4 and only Metal5 crosses it.
+
+   ========== ====================== ==========================================================
+   Column     x (um)                 Contents
+   ========== ====================== ==========================================================
+   A          760.08 to 1544.56      a 256x64 in both rows of every band
+   spine 1    1544.56 to 1791.68     cells and north-south wires
+   B          1791.68 to 2576.16     a 256x64 in both rows of every band
+   spine 2    2576.16 to 2823.28     cells and north-south wires
+   C          2823.28 to 3060.08     the bin's 256x16 in the upper row of every band
+   ========== ====================== ==========================================================
+
+   The 256x32 closes the lower row of bin 2 at the east end of the field
+   (x 2643.44 to 3060.08 um), near the middle of the east edge, where the
+   formatter sends the event word out.
+
+Bin bands
+   Each depth bin has one band, and the bands follow each other from bin 0 in
+   the south to bin 3 in the north. A band is a lower row of macros, the
+   engine channel and an upper row. The SRAM pins are on the bottom edge of the
+   macro, so the upper row is placed as R0 and the lower row as MX, and both
+   rows face the engine channel between them. The read capture registers stand
+   along the pin edges. Placement puts each engine's squares, partial sums,
+   log term and minimum in the eastern half of its channel (x 1,890 to
+   3,070 um in layout ``route_11``), between the capture registers of
+   column B and the log-likelihood table in column C.
+
+   Neighbouring bands meet back to back with a gap of 2.0 um. The kit's SRAM
+   layouts carry Metal2 to within 0.025 um of their edges, so two macros must
+   never touch, and the floorplan check requires at least 1 um between them.
+   The channel takes the rest of the core height,
+   (2010.96 - 8 x 118.78 - 3 x 2.0) / 4 = 263.68 um, rounded down to the
+   0.42 um pitch of the horizontal tracks, which gives 263.34 um. The band
+   pitch is 2 x 118.78 + 263.34 + 2.0 = 502.90 um.
+
+   ===== ==================== ==================== ====================
+   Bin   Lower row y (um)     Channel y (um)       Upper row y (um)
+   ===== ==================== ==================== ====================
+   0     11.34 to 130.12      130.12 to 393.46     393.46 to 512.24
+   1     514.24 to 633.02     633.02 to 896.36     896.36 to 1015.14
+   2     1017.14 to 1135.92   1135.92 to 1399.26   1399.26 to 1518.04
+   3     1520.04 to 1638.82   1638.82 to 1902.16   1902.16 to 2020.94
+   ===== ==================== ==================== ====================
+
+   Bin 3's upper row ends 1.36 um below the core's north edge.
+
+Control units
+   The search sequencer, the MBIST controller and the TAP are not fenced.
+   Placement puts them east of the middle of the field, among the engines and
+   next to the formatter (median x of their cells about 2,910, 2,810 and
+   2,690 um in layout ``route_11``), and the register port and bridge near
+   the middle (x about 1,410 um). The sequencer is not moved to the west edge
+   of the field, because its paths show no gain there. The search loop is
+   bound by logic: from the engines' minimum registers to the sequencer's best
+   score the path has 0.53 ns of slack at the slow corner and under 0.3 ns of
+   its 5.5 ns is wire, and from the sequencer to the table enables 0.70 ns
+   (layout ``route_10``). At the west edge the sequencer would stand 1.9 mm
+   from the engines' minimum registers and from column C, whose log-likelihood
+   reads and table enables it drives. The worst paths of the layout are the
+   table read-back paths, from the read capture registers of every column to
+   the sequencer's read-back register and the bridge (0.14 to 0.18 ns of slack
+   at slow in the flow's gate, ``route_11``). Their data cross the field from
+   whichever column is read, so no place of the sequencer shortens all of
+   them. The TAP stays beside the MBIST controller, whose status it captures;
+   its ``tdo`` and ``tdo_en`` paths to the north pins keep 1.7 ns of slack.
+
+Keep-outs
+   Every macro has a halo of 5 um on each side. The halo is a placement
+   blockage, and the rows under each macro and its halo are removed, so no
+   cell stands within 5 um of a macro and the 2 um gap between bands holds no
+   cell. No tap cells are placed, because the kit's cells carry their own well
+   ties. Global placement spreads the cells to a target density of 60%, and the
+   floorplan check limits the local density in the engine channels (cells over
+   free area, in bins of 100 um) to 65%.
+
+   The read path leaves about 0.8 ns of the clock period for the wire from
+   ``A_DOUT`` to its capture register and for clock variation, because the
+   SRAM's clock to ``A_DOUT`` is 5.22 ns at the slow corner. Each capture
+   register is therefore held beside its pin during global placement, in two
+   rows just outside the halo (the pins stand 11.24 um apart and a scan
+   flip-flop is 16.8 um wide), and then legalized.
+
+Pins
+   Signal pins stand on the routing tracks at the die edge, 0.2 um wide and
+   1 um deep. The positions of every pin are in the document
+   *Irkutskel-DPP pin table*.
+
+   ====== ======== ============================================ ==================================================
+   Side   Layer    Pins, in order                               Span
+   ====== ======== ============================================ ==================================================
+   west   Metal3   ``adc_data[0]`` to ``adc_data[95]``,         the full core height, 193 pins at 10.42 um,
+                   ``adc_valid``, ``adc_data[96]`` to           channel 0 at the south end
+                   ``adc_data[191]``, from the south
+   east   Metal3   ``evt_data[0]`` to ``evt_data[63]``,         the middle half of the core height
+                   ``evt_valid``, from the south                (y 514.08 to 1519.56 um), 65 pins at 15.47 um
+   north  Metal2   ``clk``, ``rst_n``, ``clk_reg``,             from 20 um to 1300 um east of the core's west
+                   ``rst_reg_n``, ``reg_req``, ``reg_we``,      edge, 123 pins at 10.41 um, over the west region
+                   ``reg_addr``, ``reg_wdata``, ``reg_ack``,    and the west part of column A
+                   ``reg_rdata``, ``tck``, ``trst_n``, ``tms``,
+                   ``tdi``, ``tdo``, ``tdo_en``, ``test_mode``,
+                   ``scan_en``, ``scan_in``, ``scan_out``,
+                   from the west
+   south           supply taps only
+   ====== ======== ============================================ ==================================================
+
+   Every bus starts with bit 0 at its south or west end. ``tdo_en`` stands beside ``tdo``, so that the
+   chip's TDO driver can take both from one place. Placement puts a buffer on
+   every port except the clocks.
+
+Clocks and power
+----------------
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1, Metal5 and
+TopMetal1, and TopMetal2 belongs to the chip.
+
+Power grid
+   The block has one supply, ``VDD``, and its ground ``VSS``. The macros'
+   ``VDD!`` and ``VDDARRAY!`` pins are on ``VDD`` and ``VSS!`` is on ``VSS``.
+
+   ============================ =========== ========= ============== =================================================
+   Layer                        Direction   Width     Pitch per rail Placement
+   ============================ =========== ========= ============== =================================================
+   Metal1 rails                 east-west   0.44 um   one row        along every row
+   TopMetal1 straps             north-south 8.0 um    75.6 um        43 per rail from the south edge of the die to the
+                                                                     north edge, the first (VSS) centred 13.6 um east
+                                                                     of the core's west edge, VDD 37.8 um east of VSS
+   Metal5 straps of the core    east-west   2.6 um    30.24 um       midway between two rails (1.89 um off both),
+                                                                     VDD and VSS 15.12 um apart, joined to every
+                                                                     TopMetal1 strap of their net
+   Metal5 straps of the macros  across the  2.0 um    12 um          over every macro, joined to its Metal4 supply
+                                macro pins                           pins and to TopMetal1
+   ============================ =========== ========= ============== =================================================
+
+   The TopMetal1 pitch is 20 rows and the core's Metal5 pitch 8 rows. A Metal5
+   strap over a rail would keep that rail's via stacks from reaching TopMetal1,
+   which is why the core's Metal5 straps stand between the rails. The core's
+   Metal5 straps spread the current of each tap over every TopMetal1 strap of
+   its net, and stop at the macro grids. The via stacks from Metal1 to
+   TopMetal1 are at most 10 cuts wide, as under a 4 um strap, so that the wider
+   straps take no more tracks from Metal2 to Metal4.
+
+   Static drop must stay at or under 1.6% of the supply on each rail at
+   full-rate power, which is 2% at 1.25 times that power, the peak. Full-rate
+   power is taken over the full-rate window of the workload (the sustained
+   stream at one event per 64 cycles on average, from its first sample to its
+   last event), never averaged over the table load or idle time. That power is
+   about 164 mW at the typical corner.
+
+   The strap width is set from that limit. With 4 um TopMetal1 straps and the
+   Metal5 straps, sign-off measured 1.30% on ``VDD`` and 1.34% on ``VSS``
+   (layout ``route_7``) at 127 mW, the power averaged over the whole run.
+   Scaled to the full-rate window (1.29 times), that is about 1.68% and 1.73%,
+   over the limit. Metal5 was not made denser, because it is the only signal
+   layer over the macros. The TopMetal1 straps were widened instead, and the
+   drop estimate of the flow (placed layout after the clock tree, 10% activity,
+   slow corner, fed at the taps) compared the two grids:
+
+   ======== ============== ============== =========== =========================
+   Rail     4 um straps    8 um straps    Ratio       Full-rate drop, 8 um
+   ======== ============== ============== =========== =========================
+   VDD      3.69%          2.64%          0.72        about 1.20%
+   VSS      3.64%          2.63%          0.72        about 1.25%
+   ======== ============== ============== =========== =========================
+
+   The estimate assumes 10% activity on every net and reads higher than
+   sign-off, so only the ratio between the two grids is used. Sign-off measures the static drop of the
+   routed layout at the full-rate power, and the README gives that figure.
+
+   Each rail enters at six TopMetal1 taps, which are its only block pins and
+   the power sources of sign-off. Three taps stand on the north edge and three
+   on the south, each at the end of the strap of its rail nearest to 1/6, 1/2
+   and 5/6 of the die width. A tap has the strap's width of 8.0 um and
+   reaches 5 um into the die. Sign-off takes the taps from the DEF, because
+   typed-in points would be wrong as soon as the outline moved.
+
+Clock trees
+   The register trees of ``clk``, ``clk_reg`` and ``tck`` are built with leaves
+   of at most 8 sinks, the fanout limit of the kit's Liberty, from a root
+   buffer ``sg13g2_buf_16`` and with a skew bound of 0.15 ns. The project's
+   own check fails a tree with more than 0.3 ns of skew among its registers or
+   more than 3.0 ns of insertion delay at the slow corner. An insertion delay
+   of 3.0 ns costs at most 0.3 ns of the period under the 5% derates of the
+   clock paths.
+
+   The clock pins of the 21 SRAMs (``A_CLK`` and ``A_BIST_CLK``, on one net)
+   are taken off the register tree of ``clk`` and hung on a branch of their own
+   from the ``clk`` port (``sram_clock_root``). The branch is shorter than the
+   register tree, so every SRAM is clocked ahead of the registers, by about
+   0.6 ns at the slow corner. The field registers that drive the SRAM inputs
+   are clocked after the SRAM, so the lead counts toward the SRAM's input hold
+   time (about 0.85 ns on ``A_ADDR`` and 1.0 ns on ``A_DIN`` at the slow
+   corner) and saves hold buffers. The read path to the capture registers
+   gains the same lead. The own check fails if any SRAM clock pin arrives after
+   the mean of the register clock pins.
+
+   ``clk_reg`` and ``tck`` have short trees, since they clock few registers.
+   Each is delayed at its root by a chain of ``sg13g2_buf_2`` cells until its
+   mean arrival at the slow corner is within 0.05 ns of that of ``clk``. In
+   shift and capture one tester clock drives all three ports, and a tree
+   1.3 ns shorter than that of ``clk`` would need that much hold delay on every
+   path between the clocks, which the functional paths of ``clk`` would then
+   pay in setup.
+
+   Every stage estimates its wires with the extraction rules that the
+   extraction of the routed layout uses. On the platform's layer values alone
+   the ``clk`` tree had been balanced to 0.07 ns at the slow corner and came
+   out 0.34 ns wide once extracted, because those values overstate the long
+   trunks in the west. With the extraction rules the extracted ``clk`` tree of
+   layout ``route_10`` has 0.213 ns of skew at the slow corner, with insertion
+   delays from 1.97 to 2.18 ns.
+
+   After the tree is built the constraints are read again with the tree marked
+   as built, so that every port budget counts from the mean arrival of its
+   clock at the block's registers, and the clocks are propagated from then on.

@@ -10,7 +10,7 @@ KINDS = [
     ("fill", re.compile(r"^(FILLER_|FILL_|PHY_)"), re.compile(r"^sg13g2_(fill|decap)_")),
     ("antenna diodes", re.compile(r"^ANTENNA"), re.compile(r"^sg13g2_antenna")),
     ("tie cells", None, re.compile(r"^sg13g2_tie(hi|lo)$")),
-    ("lockup latches", re.compile(r"^scan_lockup_\d+$"), None),
+    ("lockup latches", re.compile(r"^scan_lockup_\d+_\d+$"), None),
     ("scan output gates", re.compile(r"^scan_out_gate_"), None),
     ("hold buffers", re.compile(r"^hold\d+$"), None),
     ("clock tree", re.compile(r"^(clkbuf_|clkload|delaybuf_|clk_reg_balance|tck_balance|sram_clock_root|cts)"), None),
