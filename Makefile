@@ -78,13 +78,18 @@ SETUP_SLACK_MARGIN ?= 0.1
 # Capacitance kept in hand at global route, in percent of each limit: the
 # scan outputs' port nets read 27% more at sign-off than on the global routes
 CAP_MARGIN ?= 25
+# Slew kept in hand at global route, in percent of the kit's 2.5 ns limit:
+# the table read-back wires came out at 1.1 to 1.4 ns, where sign-off's delay
+# calculation read them 0.18 ns slower than the flow's
+SLEW_MARGIN ?= 60
 
 # Routing settings
 ROUTE_TIME_LIMIT ?= 3600
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.05
+ECO_MAX_SLEW ?= 1.0
 
-export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN ROUTE_TIME_LIMIT ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+export CTS_MAX_SKEW CTS_BALANCE_TOLERANCE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CAP_MARGIN SLEW_MARGIN ROUTE_TIME_LIMIT ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW
 export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF STDCELL_LIB \
   MACRO_LEFS MACRO_LIBS STDCELL_FAST_LIB MACRO_FAST_LIBS RTL_FILES SDC_FILE NETLIST CORE_UTILIZATION FROZEN_AREA_UM2 DIE_ASPECT \
   DIE_AREA_LIMIT_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
@@ -203,7 +208,7 @@ cts: $(BUILD_DIR)/5_2_test_hold.odb
 
 # Global route and antenna repair
 $(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/5_2_test_hold.odb FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_test_hold.def $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CAP_MARGIN) $(CTS_MAX_SKEW))
+	$(call stamp,$(BUILD_DIR)/5_2_test_hold.def $(SDC_FILES) flow/setup.tcl flow/global_route.tcl $(KIT_VIEWS),$(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(CAP_MARGIN) $(SLEW_MARGIN) $(CTS_MAX_SKEW))
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/grt.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_1_grt.log flow/global_route.tcl
@@ -219,7 +224,7 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 
 # Timing repair on the routed layout, fill, final DEF and netlist
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
-	$(call stamp,$(BUILD_DIR)/6_route.def $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(KIT_VIEWS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ROUTE_TIME_LIMIT))
+	$(call stamp,$(BUILD_DIR)/6_route.def $(SDC_FILES) flow/setup.tcl flow/eco.tcl $(KIT_VIEWS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_2_eco.log flow/eco.tcl
@@ -366,3 +371,6 @@ pnr-script:
 	test -n "$(SCRIPT)"
 	$(PNR_RUN) -log $(basename $(SCRIPT)).log $(SCRIPT)
 FORCE:
+
+# Hand-off views of the routed block
+include flow/handoff.mk

@@ -6,6 +6,11 @@ load_stage 6_route
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# Hold data slews to a tighter limit than the kit's 2.5 ns for this repair
+# only. On the table read-back wires slews of 1.1 to 1.6 ns read 0.14 ns
+# slower at sign-off than here, and the repair then left those paths alone.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+
 # Repair setup and hold on extracted wires, route the changed nets again and
 # undo rounds that lose. The fill share of 1.2% of the period puts 12% more
 # capacitance on the wires near the target, as sign-off reads the slow

@@ -21,7 +21,8 @@ global_route -congestion_report_file [file join $reports grt_congestion.rpt] -ve
 add_test_modes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION) -cap_margin $::env(CAP_MARGIN)
+repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION) -cap_margin $::env(CAP_MARGIN) \
+  -slew_margin $::env(SLEW_MARGIN)
 
 # Keep the logic cones as synthesis built them, so that equivalence of the
 # routed netlist stays provable within its budget
