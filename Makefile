@@ -356,11 +356,12 @@ ci:
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
 	$(MAKE) THREADS=8 EQUIV_BUDGET_S=$(CI_EQUIV_BUDGET_S) equiv
 
-# Whole build from a clean checkout to GDS, then sign-off and the own checks
+# Whole build from a clean checkout to GDS, then sign-off and the own checks;
+# SIGNOFF_ARGS takes --record or --release
 signoff:
 	$(MAKE) THREADS=8 gds final-picture
 	$(MAKE) -k THREADS=8 own-checks sim-checks; own=$$?; \
-	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full; verdict=$$?; \
+	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full $(SIGNOFF_ARGS); verdict=$$?; \
 	test $$own -eq 0 -a $$verdict -eq 0
 
 clean-flow:
