@@ -518,8 +518,9 @@ Die size
    ============================= ============== ===============================================
 
    The rows are rounded up, so that the frozen area lands at or just under 62%.
-   The closed layout holds fewer repair buffers than ``route_6``, so its
-   utilization is about 60.7%. The floorplan check fails a placed layout above
+   The closed layout holds fewer repair buffers than ``route_6``, because
+   global placement no longer keeps its own repairs, so its utilization is
+   60.2% (layout ``route_13``). The floorplan check fails a placed layout above
    63%.
 
 Regions
@@ -568,7 +569,7 @@ Bin bands
    rows face the engine channel between them. The read capture registers stand
    along the pin edges. Placement puts each engine's squares, partial sums,
    log term and minimum in the eastern half of its channel (x 1,890 to
-   3,070 um in layout ``route_11``), between the capture registers of
+   3,070 um in layouts ``route_11`` and ``route_13``), between the capture registers of
    column B and the log-likelihood table in column C.
 
    Neighbouring bands meet back to back with a gap of 2.0 um. The kit's SRAM
@@ -602,13 +603,15 @@ Control units
    its 5.5 ns is wire, and from the sequencer to the table enables 0.70 ns
    (layout ``route_10``). At the west edge the sequencer would stand 1.9 mm
    from the engines' minimum registers and from column C, whose log-likelihood
-   reads and table enables it drives. The worst paths of the layout are the
+   reads and table enables it drives. The longest wires of the search are the
    table read-back paths, from the read capture registers of every column to
-   the sequencer's read-back register and the bridge (0.14 to 0.18 ns of slack
-   at slow in the flow's gate, ``route_11``). Their data cross the field from
-   whichever column is read, so no place of the sequencer shortens all of
-   them. The TAP stays beside the MBIST controller, whose status it captures;
-   its ``tdo`` and ``tdo_en`` paths to the north pins keep 1.7 ns of slack.
+   the sequencer's read-back register and the bridge. Their data cross the
+   field from whichever column is read, so no place of the sequencer shortens
+   all of them; they had 0.14 to 0.18 ns of slack at slow in ``route_11`` and
+   left the ten worst paths once their drivers were sized for slews of at
+   most 1.0 ns (``route_13``). The TAP stays beside the MBIST controller,
+   whose status it captures; its ``tdo`` and ``tdo_en`` paths to the north
+   pins keep 1.6 ns of slack.
 
 Keep-outs
    Every macro has a halo of 5 um on each side. The halo is a placement
@@ -752,8 +755,8 @@ Clock trees
    the ``clk`` tree had been balanced to 0.07 ns at the slow corner and came
    out 0.34 ns wide once extracted, because those values overstate the long
    trunks in the west. With the extraction rules the extracted ``clk`` tree of
-   layout ``route_10`` has 0.213 ns of skew at the slow corner, with insertion
-   delays from 1.97 to 2.18 ns.
+   layout ``route_13`` has 0.195 ns of skew at the slow corner, with insertion
+   delays from 2.23 to 2.43 ns.
 
    After the tree is built the constraints are read again with the tree marked
    as built, so that every port budget counts from the mean arrival of its

@@ -13,3 +13,13 @@ route_5,2026-12-24,7cd0ee6,GDS,-0.249,-0.249,0.086,0,0,,"no down-sizing at globa
 route_6,2026-12-24,b58bfb1,GDS,0.327,0.000,0.013,0,0,,"setup margin 0.4 ns; 61.25% utilization, hold buffers 0.98%; sign-off slack, electrical, power and clocks met"
 route_7,2026-12-24,2e476aa,GDS,0.005,0.000,0.081,0,0,,"Metal5 straps 2.6 um every 30.24 um per rail join the TopMetal1 straps; static drop 1.30% VDD, 1.34% VSS"
 signoff_3,2026-12-24,2e6991c,sign-off (slack, electrical, clocks, ir),0.215,0.000,0.070,0,0,,"layout route_7 with Metal5 core straps and scan_out gates: slack and clocks met in every mode and corner, ir met (1.30% VDD, 1.34% VSS), electrical misses 3 capacitance pins in the scan and tap modes"
+route_8,2026-12-24,,global route,,,,,,,"outline 3253.92 x 2033.64 um, 8 um TopMetal1 straps, repairs over four modes, repair_clock_tree: stopped, the clock repair broke the balance of clk_reg and tck and left 0.262 ns of capture-mode hold"
+route_9,2026-12-24,,GDS,-0.0004,-0.000,0.020,0,0,,"wire estimates on the extraction rules: clk skew 0.213 ns at slow; one engine path at 0 behind a buf_1 on a 198 fF wire"
+route_10,2026-12-24,,GDS,-0.0004,-0.000,0.050,0,0,,"routed repair added; its own extraction read the engine path at +0.164 ns and left it"
+signoff_4,2026-12-24,,"sign-off (slack, electrical) on route_10",0.232,0.000,,0,0,,"slack 96 of 96 items and electrical in every mode met; the capacitance row of signoff/pending had nothing under it"
+route_11,2026-12-24,1c6b03d,GDS,0.140,0.000,0.080,0,0,,"placer keeps no repairs, routed repair with 12% more wire capacitance: 160,161 cells, 59.70% utilization, clk skew 0.174 ns, equivalence proved in 28 s"
+signoff_5,2026-12-24,8e98ab6,sign-off (whole) on route_11,0.009,0.000,0.075,0,0,2229190,"SIGNOFF OPEN: 29 checks passed, record open; static drop 1.07% VDD, 1.04% VSS over the full-rate window (159.9 mW); the table read-back path 0.18 ns slower than in the flow's gate"
+route_12,2026-12-24,,GDS,0.092,0.000,0.084,0,0,,"60% slew margin at global route (trial): 158,568 cells; the read-back slews stayed"
+signoff_6,2026-12-24,,"sign-off (slack, electrical) on route_12",0.003,0.000,0.075,0,0,,"read-back path at +0.003 ns behind slews of 1.0 to 1.6 ns"
+route_13,2026-12-24,6250508,GDS,0.121,0.000,0.059,0,0,,"routed repair holds data slews to 1.0 ns: 7,695 pins found, 1,225 cells sized, 893 buffers; 159,469 cells, clk skew 0.195 ns"
+signoff_7,2026-12-24,6250508,"sign-off (slack, electrical) on route_13",0.209,0.000,0.030,0,0,,"slack 96 of 96 items and electrical 46 of 46 met"
