@@ -23,3 +23,4 @@ route_12,2026-12-24,,GDS,0.092,0.000,0.084,0,0,,"60% slew margin at global route
 signoff_6,2026-12-24,,"sign-off (slack, electrical) on route_12",0.003,0.000,0.075,0,0,,"read-back path at +0.003 ns behind slews of 1.0 to 1.6 ns"
 route_13,2026-12-24,6250508,GDS,0.121,0.000,0.059,0,0,,"routed repair holds data slews to 1.0 ns: 7,695 pins found, 1,225 cells sized, 893 buffers; 159,469 cells, clk skew 0.195 ns"
 signoff_7,2026-12-24,6250508,"sign-off (slack, electrical) on route_13",0.209,0.000,0.030,0,0,,"slack 96 of 96 items and electrical 46 of 46 met"
+signoff_8,2026-12-24,cc028b2,sign-off (whole) on route_13 with --record,0.209,0.000,0.030,0,0,2259062,"29 checks passed in every mode and corner; record failed only on its emptied pending row; static drop 1.062% VDD, 1.035% VSS at 160.2 mW over the full-rate window; own checks and netlist simulations passed"
