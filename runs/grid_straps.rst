@@ -66,5 +66,25 @@ starting point, ``route_7``'s 1.30% and 1.34%, had been measured on a larger
 die with more cells. The Metal5 straps of the core are unchanged, so the
 signal layers keep the tracks they had.
 
-The MBIST run's drop is checked in its own sign-off run, recorded with the
-MBIST power in the README.
+The MBIST run
+-------------
+
+MBIST draws its current in the SRAMs of one macro group at a time, which the
+functional current map does not show. Sign-off's power and ir checks ran once
+more on the bench's ``mbist`` run of the final netlist (``signoff_9``, with
+``-D power_run=test=mbist -D power_from=mbist_window_start_ns -D
+power_to=mbist_window_end_ns`` and an ``--out`` of its own), over the window
+from the TAP update that starts the test to its end:
+
+=============================== ===================== ======================
+Figure                          MBIST window          scaled to 200.3 mW
+=============================== ===================== ======================
+power                           189.9 mW              1.25 x 160.2 mW
+static drop, VDD                1.407% (16.9 mV)      1.484%
+static drop, VSS                1.319% (15.8 mV)      1.391%
+=============================== ===================== ======================
+
+The drop is scaled by 1.25 times the full-rate power over the MBIST power
+(1.055) and held to 2%, which both rails meet. The worst points lie between
+the macro columns: VDD at ``_161259_`` (2369.3, 876.5 um) and VSS at
+``clkbuf_leaf_9_sram_clock`` (2190.0, 1145.0 um).

@@ -24,3 +24,5 @@ signoff_6,2026-12-24,,"sign-off (slack, electrical) on route_12",0.003,0.000,0.0
 route_13,2026-12-24,6250508,GDS,0.121,0.000,0.059,0,0,,"routed repair holds data slews to 1.0 ns: 7,695 pins found, 1,225 cells sized, 893 buffers; 159,469 cells, clk skew 0.195 ns"
 signoff_7,2026-12-24,6250508,"sign-off (slack, electrical) on route_13",0.209,0.000,0.030,0,0,,"slack 96 of 96 items and electrical 46 of 46 met"
 signoff_8,2026-12-24,cc028b2,sign-off (whole) on route_13 with --record,0.209,0.000,0.030,0,0,2259062,"29 checks passed in every mode and corner; record failed only on its emptied pending row; static drop 1.062% VDD, 1.035% VSS at 160.2 mW over the full-rate window; own checks and netlist simulations passed"
+signoff_9,2026-12-24,e352ff6,"sign-off (power, ir) on route_13, MBIST run",,,,,,,"power 189.9 mW over the MBIST window (3,336 to 58,324 ns); static drop 1.407% VDD, 1.319% VSS, scaled to 1.25 times full-rate power (200.3 mW) 1.484% and 1.391%, limit 2%"
+signoff_10,2026-12-24,292b0a1,sign-off (whole) on route_13 with --release,0.209,0.000,0.030,0,0,2259062,"SIGNOFF PASS with the release bars: 30 checks passed, record within 2% of runs/signoff.csv, nothing pending; release 1.0"
