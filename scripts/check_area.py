@@ -9,8 +9,10 @@ import sys
 from check_floorplan import read_def, read_lef_sizes
 
 HOLD_SHARE_LIMIT_PCT = 2.0
-# Target utilization of the specification, with the floorplan check's tolerance
-UTILIZATION_LIMIT_PCT = 62.0 + 1.0
+# Target utilization of the specification: the final layout lands within half
+# a point of it, neither over nor under
+UTILIZATION_TARGET_PCT = 62.0
+UTILIZATION_TOLERANCE_PCT = 0.5
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_MASTER = re.compile(r"^sg13g2_dlygate")
 FILL_MASTER = re.compile(r"^sg13g2_(fill|decap)_")
@@ -62,10 +64,15 @@ def main():
     utilization = 100.0 * (cell_area + macro_area) / core_area
     print(f"area: cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2")
     print(f"FIGURE core_utilization_pct {utilization:.2f}")
-    if utilization > UTILIZATION_LIMIT_PCT:
-        print(f"area: FAIL core_utilization {utilization:.2f}% over {UTILIZATION_LIMIT_PCT}%")
+    low = UTILIZATION_TARGET_PCT - UTILIZATION_TOLERANCE_PCT
+    high = UTILIZATION_TARGET_PCT + UTILIZATION_TOLERANCE_PCT
+    if utilization > high:
+        print(f"area: FAIL core_utilization {utilization:.2f}% over {high}%")
         return 1
-    print(f"area: PASS core utilization {utilization:.2f}% (limit {UTILIZATION_LIMIT_PCT}%)")
+    if utilization < low:
+        print(f"area: FAIL core_utilization {utilization:.2f}% under {low}%")
+        return 1
+    print(f"area: PASS core utilization {utilization:.2f}% (band {low}% to {high}%)")
     return 0
 
 
