@@ -10,7 +10,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scan pdn chains place cts grt route gds final-picture picture early check-floorplan \
+.PHONY: all drc-extra synth floorplan scan pdn chains place cts grt route gds final-picture picture early check-floorplan \
   flow-gate scan-description own-checks equiv ci signoff clean-flow drop-estimate pnr-script FORCE
 
 all: place
@@ -40,10 +40,11 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 NETLIST := $(BUILD_DIR)/synth/$(DESIGN_TOP).v
 
 # Floorplan settings (the specification's floorplan section)
-# The frozen design's cells and macros, as placed and routed in its first
-# full pass (layout route_6)
+# Cells and macros of the recovered design, from the routed layouts b1
+# (3,921,489 um2 at 62.6%) and b2 (3,903,853 um2 at 61.6%); release 1.0 was
+# sized from 4,028,118 um2 (layout route_6)
 CORE_UTILIZATION ?= 62
-FROZEN_AREA_UM2 ?= 4028118
+FROZEN_AREA_UM2 ?= 3905000
 DIE_ASPECT ?= 1.6
 DIE_AREA_LIMIT_MM2 ?= 6.625
 WEST_REGION ?= 750
@@ -69,12 +70,21 @@ CROSS_STRAP_OFFSET ?= 1.89
 PLACE_DENSITY ?= 0.60
 REPAIR_MAX_UTILIZATION ?= 75
 REPAIR_TNS ?= 20
+# Tie cells: loads each within the kit's fanout limit, and their half-perimeter in um
+TIE_MAX_LOADS ?= 8
+TIE_MAX_SPAN ?= 100
 
 # Clock tree and repair settings
 CTS_MAX_SKEW ?= 0.15
 CTS_BALANCE_TOLERANCE ?= 0.05
 HOLD_SLACK_MARGIN ?= 0.1
-SETUP_SLACK_MARGIN ?= 0.1
+# Setup slack that repair on the global routes aims for. Those routes time the
+# worst paths 0.22 to 0.34 ns slower than the routed layout (route_13: queue
+# entry -0.17 ns there, +0.17 routed), and a margin of +0.1 upsized 12,779
+# cells (1% of the area) without reaching it. A margin under 0 is meant to end
+# that repair early; on layout b1 it still ended at +0.021 ns with 15,225
+# cells upsized, so this setting has not yet recovered that area.
+SETUP_SLACK_MARGIN ?= -0.15
 # Capacitance kept in hand at global route, in percent of each limit: the
 # scan outputs' port nets read 27% more at sign-off than on the global routes
 CAP_MARGIN ?= 25
@@ -95,7 +105,7 @@ export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF ST
   DIE_AREA_LIMIT_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
   MACRO_HALO NORTH_PIN_SPAN MAX_LOCAL_DENSITY STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
   CROSS_STRAP_WIDTH CROSS_STRAP_PITCH CROSS_STRAP_OFFSET PLACE_DENSITY \
-  REPAIR_MAX_UTILIZATION REPAIR_TNS
+  REPAIR_MAX_UTILIZATION REPAIR_TNS TIE_MAX_LOADS TIE_MAX_SPAN
 
 # Stage stamps hold a hash of the stage's input files and settings, and are
 # rewritten only when that hash changes, so a stage reruns on new content only.
@@ -130,7 +140,7 @@ synth: $(NETLIST)
 
 # Floorplan: die, macros, pins
 $(BUILD_DIR)/floorplan.stamp: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(KIT_VIEWS),$(CORE_UTILIZATION) $(FROZEN_AREA_UM2) $(DIE_ASPECT) $(DIE_AREA_LIMIT_MM2) $(WEST_REGION) $(MACRO_FIELD) $(EAST_REGION) $(MACRO_GAP) $(MACRO_HALO) $(NORTH_PIN_SPAN))
+	$(call stamp,$(NETLIST) $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(KIT_VIEWS),$(CORE_UTILIZATION) $(FROZEN_AREA_UM2) $(DIE_ASPECT) $(DIE_AREA_LIMIT_MM2) $(WEST_REGION) $(MACRO_FIELD) $(EAST_REGION) $(MACRO_GAP) $(MACRO_HALO) $(NORTH_PIN_SPAN) $(STRAP_WIDTH) $(STRAP_PITCH) $(STRAP_OFFSET))
 
 $(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/1_floorplan.log flow/floorplan.tcl
@@ -174,7 +184,7 @@ chains: $(BUILD_DIR)/4_2_chains.odb
 
 # Repair and legal placement
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/4_2_chains.odb FORCE
-	$(call stamp,$(BUILD_DIR)/4_2_chains.def $(SDC_FILES) flow/setup.tcl flow/place.tcl $(KIT_VIEWS),$(REPAIR_MAX_UTILIZATION) $(REPAIR_TNS))
+	$(call stamp,$(BUILD_DIR)/4_2_chains.def $(SDC_FILES) flow/setup.tcl flow/place.tcl $(KIT_VIEWS),$(REPAIR_MAX_UTILIZATION) $(REPAIR_TNS) $(TIE_MAX_LOADS) $(TIE_MAX_SPAN))
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/4_place.log flow/place.tcl
@@ -375,3 +385,13 @@ FORCE:
 
 # Hand-off views of the routed block
 include flow/handoff.mk
+
+# The kit's extra DRC rules, which the release bars leave out at this size,
+# in a sign-off of the drc group alone from a copy of the configuration
+DRC_EXTRA_DIR ?= build/drc_extra
+drc-extra:
+	mkdir -p $(DRC_EXTRA_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$(DESIGN_TOP).toml > signoff/$(DESIGN_TOP)_extra.toml
+	grep -q '^extra_rules = true$$' signoff/$(DESIGN_TOP)_extra.toml
+	SECONDS=0; status=0; signoff run signoff/$(DESIGN_TOP)_extra.toml --only drc --out $(DRC_EXTRA_DIR)/run || status=$$?; \
+	  rm -f signoff/$(DESIGN_TOP)_extra.toml; echo "extra DRC rules: exit $$status after $$SECONDS s"; exit $$status

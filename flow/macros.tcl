@@ -65,6 +65,24 @@ puts [format "engine channels %.2f um high, back-to-back gap %.2f um" $channel $
 # with north-south spines between them
 set field_west [expr {$core_llx + $::env(WEST_REGION)}]
 set field_east [expr {min($field_west + $::env(MACRO_FIELD), $core_urx - $::env(EAST_REGION))}]
+# Keep the east column's edge and halo off the TopMetal1 straps: where a
+# strap stood over that edge (layouts b2 and b3), the grid's TopVia1 cuts of
+# the macro grid and the core grid met there and broke cut and spacing rules.
+# The straps of both rails stand every half pitch from the offset.
+set strap_step [expr {$::env(STRAP_PITCH) / 2.0}]
+set clearance 2.0
+set edge_west [expr {$field_east - $clearance}]
+set edge_east [expr {$field_east + $::env(MACRO_HALO) + $clearance}]
+set first [expr {int(floor(($edge_west - $core_llx - $::env(STRAP_OFFSET) - $::env(STRAP_WIDTH)) / $strap_step))}]
+for {set strap $first} {$strap <= $first + 2} {incr strap} {
+  set strap_west [expr {$core_llx + $::env(STRAP_OFFSET) + $strap * $strap_step}]
+  set strap_east [expr {$strap_west + $::env(STRAP_WIDTH)}]
+  if {$strap_west < $edge_east && $strap_east > $edge_west} {
+    set field_east [expr {$strap_west - $::env(MACRO_HALO) - $clearance}]
+    puts [format "macro field's east edge moved west of the TopMetal1 strap at %.2f um" $strap_west]
+    break
+  }
+}
 set spine [expr {($field_east - $field_west - 2.0 * $wide_width - $log_width) / 2.0}]
 if {$spine < 2.0 * $::env(MACRO_HALO)} {
   error "spines of $spine um leave no room between the macro columns"

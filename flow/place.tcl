@@ -36,6 +36,10 @@ estimate_parasitics -placement
 repair_design -max_utilization $::env(REPAIR_MAX_UTILIZATION)
 repair_timing -setup -max_utilization $::env(REPAIR_MAX_UTILIZATION) -repair_tns $::env(REPAIR_TNS)
 
+# One tie cell serves up to eight neighbouring loads; repair gave most reset
+# pins a tie cell of their own (3,708 on layout route_13, 27,000 um2)
+share_tie_cells $::env(TIE_MAX_LOADS) $::env(TIE_MAX_SPAN)
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

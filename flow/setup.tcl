@@ -73,6 +73,41 @@ proc scale_corner_rc {} {
   }
 }
 
+# Cut layers' resistance per cut, from the technology LEF. The platform's
+# wire values set every via to a tenth of it (2 ohm against 20 on Via1 to
+# Via4), and extraction then read clock nets at a third of the resistance
+# that sign-off extracts: the flow's gate read hold 0.07 ns better than
+# sign-off on a scan path between two clock leaves.
+proc read_cut_resistance {lef} {
+  set resistance [dict create]
+  set layer {}
+  set file [open $lef]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line whole name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line whole ohms]} {
+      dict set resistance $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line whole name] && $name eq $layer} {
+      set layer {}
+    }
+  }
+  close $file
+  if {![dict exists $resistance Via1] || ![dict exists $resistance TopVia2]} {
+    error "no cut resistance for Via1 or TopVia2 in $lef"
+  }
+  return $resistance
+}
+set ::cut_resistance [read_cut_resistance $::env(TECH_LEF)]
+
+proc restore_cut_resistance {} {
+  dict for {layer ohms} $::cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
 # Read a stage's database and its timing views. Wire estimates follow the
 # extraction rules: on the platform's layer values alone the tree was
 # balanced to 0.07 ns at slow and came out 0.34 ns wide once extracted,
@@ -90,6 +125,7 @@ proc load_stage {name {sdc ""}} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   scale_corner_rc
   set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  restore_cut_resistance
   read_sdc $sdc
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -115,6 +151,7 @@ proc add_test_modes {{modes {shift capture tap}}} {
   set_mode func
   source $::env(PLATFORM_DIR)/setRC.tcl
   scale_corner_rc
+  restore_cut_resistance
 }
 
 # Count the pins over their slew, capacitance or fanout limit in one mode
@@ -207,4 +244,98 @@ proc save_stage {name} {
   global build_dir
   write_db [file join $build_dir $name.odb]
   write_def [file join $build_dir $name.def]
+}
+
+# Share tie cells between neighbouring loads, within the kit's fanout limit.
+# The loads of all tie cells of one kind are split in halves across their
+# longer extent, at a multiple of max_loads, until a group holds at most max_loads pins within max_span um
+# (half perimeter); each group gets one tie cell at its centre, and its net
+# is kept from repair, which would else give each reset pin a tie cell of its
+# own. The legalizer then places the new cells.
+proc tie_groups {loads max_loads max_span} {
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $loads] == 1 || ([llength $loads] <= $max_loads && $width + $height <= [dbu $max_span])} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  # Cut at a multiple of max_loads, so that the groups come out full
+  set count [llength $sorted]
+  if {$count > $max_loads} {
+    set half [expr {$max_loads * int(ceil($count / (2.0 * $max_loads)))}]
+  } else {
+    set half [expr {$count / 2}]
+  }
+  concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]] $max_loads $max_span] \
+    [tie_groups [lrange $sorted $half end] $max_loads $max_span]
+}
+
+proc share_tie_cells {max_loads max_span} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  set loads [dict create]
+  set old {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} continue
+    incr before
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      error "tie cell [$inst getName] drives no signal net"
+    }
+    set net [$output getNet]
+    # A tie that drives a port keeps its net
+    if {[llength [$net getBTerms]]} {
+      incr after
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} continue
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      dict lappend loads [$master getName] [list $iterm $x $y]
+    }
+    lappend old $inst $net
+  }
+  foreach {inst net} $old {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set count 0
+  dict for {name pins} $loads {
+    set master [[ord::get_db] findMaster $name]
+    set pin [[lindex [lmap mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      set mterm
+    }] 0] getName]
+    foreach group [tie_groups $pins $max_loads $max_span] {
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / double([llength $group]))}]
+      set tie [odb::dbInst_create $block $master "tie_shared_$count"]
+      set tie_net [odb::dbNet_create $block "tie_shared_net_$count"]
+      [$tie findITerm $pin] connect $tie_net
+      foreach load $group {
+        [lindex $load 0] connect $tie_net
+      }
+      $tie setLocation $x $y
+      $tie setPlacementStatus PLACED
+      set_dont_touch [get_nets [$tie_net getName]]
+      incr count
+      incr after
+    }
+  }
+  connect_supplies
+  puts "tie cells shared: $before before, $after after, at most $max_loads loads within $max_span um each"
 }
