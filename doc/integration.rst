@@ -9,7 +9,7 @@ taps on the north and south edges, and connect its signal pins at the edges.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3253.92 x 2033.64 um (6.617 mm2), 1.6 times as
+The block is a rectangle of 3205.44 x 2003.40 um (6.422 mm2), 1.6 times as
 wide as tall, with its origin at the south-west corner. The specification
 derives the size in its section Floorplan. Inside the outline the block uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and the
@@ -45,13 +45,13 @@ Supply
 The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``.
 Each rail enters at six taps on TopMetal1, each 8.0 um wide and 5 um long,
 at the ends of the block's TopMetal1 straps. The south taps span y = 0 to
-5 um and the north taps y = 2028.64 to 2033.64 um.
+5 um and the north taps y = 1998.40 to 2003.40 um.
 
 ====== ====================================================
 Rail   Tap centres in x (um), north and south alike
 ====== ====================================================
-VDD    515.08, 1649.08, 2707.48
-VSS    552.88, 1611.28, 2745.28
+VDD    515.08, 1573.48, 2707.48
+VSS    552.88, 1611.28, 2669.68
 ====== ====================================================
 
 Connect the chip's TopMetal2 grid to every tap. The block's static drop is

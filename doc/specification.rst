@@ -496,32 +496,35 @@ edge carries supply taps only.
     south: supply taps only                       ':' spines between the macro columns
 
 Die size
-   The outline is fixed from the measured area of the frozen design,
-   4,028,118 um2 of cells and macros as placed and routed in its first full
-   pass (layout ``route_6``). At 62% utilization the core needs
-   4,028,118 / 0.62 = 6,496,965 um2. The die is 1.6 times as wide as tall, and
-   its margins around the core are 21 sites (10.08 um) on the west and east
-   sides and 3 rows (11.34 um) on the south and north. That gives a die about
-   2032.7 um high, which is rounded to whole rows and sites as follows.
+   The outline is fixed from the measured area of the recovered design,
+   3,905,000 um2 of cells and macros, taken between layouts ``b1`` and ``b2``
+   (3,921,489 um2 on a die sized for 62.6%, 3,903,853 um2 on one sized for
+   61.6%), since repairs after sizing add cells. At 62% utilization the core
+   needs 3,905,000 / 0.62 = 6,298,387 um2. The die is 1.6 times as wide as
+   tall, and its margins around the core are 21 sites (10.08 um) on the west
+   and east sides and 3 rows (11.34 um) on the south and north. That gives a
+   die about 2001.71 um high, which is rounded to whole rows and sites as
+   follows.
 
    ============================= ============== ===============================================
    Quantity                      Value          Derivation
    ============================= ============== ===============================================
-   rows                          532            (2032.74 - 2 x 11.34) / 3.78 = 531.8, rounded up
-   core height                   2010.96 um     532 x 3.78
-   die height                    2033.64 um     2010.96 + 2 x 11.34
-   sites per row                 6,737          (1.6 x 2033.64 - 2 x 10.08) / 0.48, rounded
-   core width                    3233.76 um     6,737 x 0.48
-   die width                     3253.92 um     3233.76 + 2 x 10.08
-   die area                      6,617,302 um2  under the goal of 6,625,000 um2
-   utilization at frozen area    61.94%         4,028,118 / (3233.76 x 2010.96)
+   rows                          524            (2001.71 - 2 x 11.34) / 3.78 = 523.55, rounded up
+   core height                   1980.72 um     524 x 3.78
+   die height                    2003.40 um     1980.72 + 2 x 11.34
+   sites per row                 6,636          (1.6 x 2003.40 - 2 x 10.08) / 0.48
+   core width                    3185.28 um     6,636 x 0.48
+   die width                     3205.44 um     3185.28 + 2 x 10.08
+   die area                      6,421,778 um2  under the goal of 6,625,000 um2
+   utilization at sized area     61.89%         3,905,000 / (3185.28 x 1980.72)
    ============================= ============== ===============================================
 
-   The rows are rounded up, so that the frozen area lands at or just under 62%.
-   The closed layout holds fewer repair buffers than ``route_6``, because
-   global placement no longer keeps its own repairs, so its utilization is
-   60.2% (layout ``route_13``). The floorplan check fails a placed layout above
-   63%.
+   The rows are rounded up, so that the sized area lands at or just under 62%.
+   The routed layout ``b4`` holds 3,894,480 um2 of cells and macros, 61.73% by
+   the project's own check, which fails a layout outside 61.5% to 62.5%.
+   Release 1.0 (layout ``route_13``) had a die of 3253.92 x 2033.64 um at
+   60.16%, sized from the first full pass before closure removed about 10,000
+   repair buffers.
 
 Regions
    The core is cut into three regions from west to east. The x positions
@@ -532,18 +535,23 @@ Regions
    ============ ====================== ========== ====================================================
    west         10.08 to 760.08        750        ``adc_rx``, the channel front ends and the
                                                   settings
-   macro field  760.08 to 3060.08      2300       the 21 macros in four bands, the engines, the spines
-   east         3060.08 to 3243.84     183.76     what remains, between the field and the event pins
+   macro field  760.08 to 3040.68      2280.60    the 21 macros in four bands, the engines, the spines
+   east         3040.68 to 3195.36     154.68     what remains, between the field and the event pins
    ============ ====================== ========== ====================================================
 
-   The flow keeps at least 150 um for the east region (``EAST_REGION``) and
-   would shorten the field on a narrower core.
+   The flow keeps at least 150 um for the east region (``EAST_REGION``), which
+   ends the field at 3045.36 um on this core. It then moves the field's east
+   edge west of any TopMetal1 strap that its edge and halo would stand under,
+   with 2 um to spare: there the via cuts of the macro grid and of the core
+   grid met and broke the kit's cut rules (19 router violations on layout
+   ``b3``, 2 on ``b2``). Here the VSS strap at 3047.68 um moves the edge to
+   3047.68 - 5 - 2 = 3040.68 um.
 
 Macro columns and spines
    The field holds three columns of macros with two north-south spines between
    them. The 256x64 is 784.48 x 118.78 um, the 256x16 is 236.8 x 118.78 um and
    the 256x32 is 416.64 x 118.78 um. Each spine takes half of what the macros
-   leave of the field, (2300 - 2 x 784.48 - 236.8) / 2 = 247.12 um. The spines
+   leave of the field, (2280.60 - 2 x 784.48 - 236.8) / 2 = 237.42 um. The spines
    let wires and cells cross the field from north to south, because a macro
    blocks Metal1 to Metal4 and only Metal5 crosses it.
 
@@ -551,14 +559,14 @@ Macro columns and spines
    Column     x (um)                 Contents
    ========== ====================== ==========================================================
    A          760.08 to 1544.56      a 256x64 in both rows of every band
-   spine 1    1544.56 to 1791.68     cells and north-south wires
-   B          1791.68 to 2576.16     a 256x64 in both rows of every band
-   spine 2    2576.16 to 2823.28     cells and north-south wires
-   C          2823.28 to 3060.08     the bin's 256x16 in the upper row of every band
+   spine 1    1544.56 to 1781.98     cells and north-south wires
+   B          1781.98 to 2566.46     a 256x64 in both rows of every band
+   spine 2    2566.46 to 2803.88     cells and north-south wires
+   C          2803.88 to 3040.68     the bin's 256x16 in the upper row of every band
    ========== ====================== ==========================================================
 
    The 256x32 closes the lower row of bin 2 at the east end of the field
-   (x 2643.44 to 3060.08 um), near the middle of the east edge, where the
+   (x 2624.04 to 3040.68 um), near the middle of the east edge, where the
    formatter sends the event word out.
 
 Bin bands
@@ -576,17 +584,17 @@ Bin bands
    layouts carry Metal2 to within 0.025 um of their edges, so two macros must
    never touch, and the floorplan check requires at least 1 um between them.
    The channel takes the rest of the core height,
-   (2010.96 - 8 x 118.78 - 3 x 2.0) / 4 = 263.68 um, rounded down to the
-   0.42 um pitch of the horizontal tracks, which gives 263.34 um. The band
-   pitch is 2 x 118.78 + 263.34 + 2.0 = 502.90 um.
+   (1980.72 - 8 x 118.78 - 3 x 2.0) / 4 = 256.12 um, rounded down to the
+   0.42 um pitch of the horizontal tracks, which gives 255.78 um. The band
+   pitch is 2 x 118.78 + 255.78 + 2.0 = 495.34 um.
 
    ===== ==================== ==================== ====================
    Bin   Lower row y (um)     Channel y (um)       Upper row y (um)
    ===== ==================== ==================== ====================
-   0     11.34 to 130.12      130.12 to 393.46     393.46 to 512.24
-   1     514.24 to 633.02     633.02 to 896.36     896.36 to 1015.14
-   2     1017.14 to 1135.92   1135.92 to 1399.26   1399.26 to 1518.04
-   3     1520.04 to 1638.82   1638.82 to 1902.16   1902.16 to 2020.94
+   0     11.34 to 130.12      130.12 to 385.90     385.90 to 504.68
+   1     506.68 to 625.46     625.46 to 881.24     881.24 to 1000.02
+   2     1002.02 to 1120.80   1120.80 to 1376.58   1376.58 to 1495.36
+   3     1497.36 to 1616.14   1616.14 to 1871.92   1871.92 to 1990.70
    ===== ==================== ==================== ====================
 
    Bin 3's upper row ends 1.36 um below the core's north edge.
