@@ -26,3 +26,10 @@ signoff_7,2026-12-24,6250508,"sign-off (slack, electrical) on route_13",0.209,0.
 signoff_8,2026-12-24,cc028b2,sign-off (whole) on route_13 with --record,0.209,0.000,0.030,0,0,2259062,"29 checks passed in every mode and corner; record failed only on its emptied pending row; static drop 1.062% VDD, 1.035% VSS at 160.2 mW over the full-rate window; own checks and netlist simulations passed"
 signoff_9,2026-12-24,e352ff6,"sign-off (power, ir) on route_13, MBIST run",,,,,,,"power 189.9 mW over the MBIST window (3,336 to 58,324 ns); static drop 1.407% VDD, 1.319% VSS, scaled to 1.25 times full-rate power (200.3 mW) 1.484% and 1.391%, limit 2%"
 signoff_10,2026-12-24,292b0a1,sign-off (whole) on route_13 with --release,0.209,0.000,0.030,0,0,2259062,"SIGNOFF PASS with the release bars: 30 checks passed, record within 2% of runs/signoff.csv, nothing pending; release 1.0"
+drc_extra_1,2026-12-24,76f5971,"sign-off (drc with the kit's extra rules) on route_13",,,,,0,2259062,"make drc-extra: drc passed, 3 of 3 items, 5,036 s on one core; density not checked"
+b1,2026-12-24,"6d6c5aa, die from 3,880,000 um2",route with ECO and flow gate,0.182,0.000,0.064,0,0,2268604,"shared ties (2,131), LEF via resistance, global-route setup margin -0.15; utilization 62.63% (over the band); gate passed in every mode; floorplan check, early run and equivalence passed"
+signoff_11,2026-12-24,"6d6c5aa, die from 3,880,000 um2","sign-off (slack, electrical) on b1",0.283,0.000,0.101,0,,2268604,"slack 96 of 96, electrical 46 of 46; the gate read setup +0.182 and hold +0.064, below sign-off on both"
+b2,2026-12-24,"6d6c5aa without the strap rule, die from 3,921,489 um2",route with ECO and flow gate,-0.094,,0.064,0,2,2250968,"utilization 61.64%; gate failed: setup -0.094 ns at slow and 2 router violations (VSS TopVia1 at the field's east edge)"
+b3,2026-12-24,"6d6c5aa without the strap rule, die from 3,905,000 um2",route with ECO,,,,0,19,2257108,"utilization 61.97%; routed repair reached +0.303 ns; 19 router violations on VSS TopVia1 and Metal5 where a TopMetal1 strap stood over the field's east edge"
+b4,2026-12-24,6d6c5aa,route with ECO and flow gate,0.091,0.000,0.064,0,0,2241595,"utilization 61.73%; 159,247 cells without fill; ties 2,157; gate passed in every mode; floorplan check, early run and equivalence (exit 0) passed"
+signoff_12,2026-12-24,6d6c5aa,"sign-off (slack, electrical) on b4",0.240,0.000,0.079,0,,2241595,"slack 96 of 96, electrical 46 of 46 in 509 s; the gate read setup +0.091 and hold +0.064, below sign-off on both"
