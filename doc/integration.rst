@@ -239,6 +239,10 @@ timing models       ``irkutskel_dpp_slow.lib``, ``_typ.lib``,     the routed blo
                     ``_fast.lib``                                 functional mode, at 1.08 V and 125 C, 1.2 V and
                                                                   25 C, and 1.32 V and -40 C (the SRAM views of
                                                                   the fast model are at -55 C)
+scan test models    ``irkutskel_dpp_shift_slow.lib``,             the same block at the same corners in the scan
+                    ``_shift_typ.lib``, ``_shift_fast.lib``,      shift and capture modes, on the tester clocks
+                    ``irkutskel_dpp_capture_slow.lib``,           (see Scan test models below)
+                    ``_capture_typ.lib``, ``_capture_fast.lib``
 netlist             ``irkutskel_dpp.v``                           without the physical-only cells (fill)
 physical netlist    ``irkutskel_dpp_physical.v``                  every placed cell
 parasitics          ``irkutskel_dpp_typ.spef``, ``_slow.spef``,   extracted at nominal capacitance, and scaled
@@ -254,11 +258,46 @@ drop maps           ``drop/VDD_drop.png``, ``drop/VSS_drop.png``  drop over the 
 checksums           ``SHA256SUMS``                                SHA-256 of the views and the drop files
 =================== ============================================= ===============================================
 
+Scan test models
+   Each timing model is written at one corner in a session of its own, from
+   its mode's constraints without driving cells, so that no arc carries a
+   driving cell's delay. The functional models hold ``test_mode`` and
+   ``scan_en`` at 0, so they have no arcs on ``scan_en``, ``test_mode`` or
+   ``scan_out``; their ``scan_in`` arcs are the scan flip-flops' own setup and
+   hold checks, which the constant ``scan_en`` does not remove. Time the
+   chip's scan paths with the test models:
+
+   * The shift model (``irkutskel_dpp_shift_CORNER.lib``) is written from the
+     shift mode's constraints with ``test_mode`` and ``scan_en`` left free,
+     so that both pins have arcs: ``scan_en`` has setup and hold arcs to
+     ``clk``, ``clk_reg`` and ``tck`` (the scan enables and the clock gates'
+     test enables), ``test_mode`` has setup and hold arcs to ``clk`` and
+     ``clk_reg`` (the reset bypasses) and a combinational arc to each
+     ``scan_out``. ``scan_in`` has setup and hold arcs to the clock of its
+     chain's first stage, and each ``scan_out`` a clock-to-output arc from
+     ``clk``. With ``scan_en`` free the model also holds the capture paths,
+     each pin's arcs the worse of shift and capture, so it also serves the
+     change from shift to capture. ``test_mode`` is static on the tester: a
+     chip that holds it at 1 may set its arcs false.
+   * The capture model (``irkutskel_dpp_capture_CORNER.lib``) holds
+     ``test_mode`` at 1 and ``scan_en`` at 0, as capture runs. It has no
+     arcs on ``scan_en`` or ``test_mode``, and where its ``scan_out``
+     clock-to-output arcs differ from the shift model's they are the
+     capture paths alone.
+
+   All three clock ports run on the 20 ns tester clock in these modes. The
+   integration budgets of the shift and capture modes in the table of
+   section Timing at the pins hold for the test models too.
+
 The read-back checks the abstract's pins against the DEF, the Liberty pins
 against the abstract, both netlists against the DEF, the constraints for
 plain SDC, the GDS against the DEF and the chains against the netlist. It
-also times the netlist in every mode and matches the slack with the flow's,
-and links the abstract and each timing model as a macro in a small top. Any failed check
+requires an arc on every bit of ``scan_in``, ``scan_en``, ``test_mode`` and
+``scan_out`` in the shift models and on every ``scan_out`` in the capture
+models. It also times the netlist in every mode and matches the slack with
+the flow's, and links the abstract and each timing model as a macro in a
+small top, where each of those pins must start or end a setup and a hold
+path in the test models. Any failed check
 fails ``make handoff``, and the checksums are written only when every check
 passes. The hand-off folder holds generated views only and is not kept in
 the repository.

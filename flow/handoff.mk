@@ -29,13 +29,17 @@ handoff_libs_fast = $(STDCELL_FAST_LIB) $(MACRO_FAST_LIBS)
 HANDOFF_SDCS := $(foreach m,$(HANDOFF_MODES),$(HANDOFF_STEM)_$(m).sdc)
 HANDOFF_SPEFS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(c).spef)
 HANDOFF_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(c).lib)
+# Scan test models beside the functional ones: shift and capture at each corner
+HANDOFF_TEST_MODELS := shift capture
+HANDOFF_TEST_LIBS := $(foreach m,$(HANDOFF_TEST_MODELS),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_$(m)_$(c).lib))
 HANDOFF_LAYOUT_VIEWS := $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v $(HANDOFF_SPEFS) \
   $(HANDOFF_SDCS) $(HANDOFF_DIR)/work/flow_slacks.txt
 HANDOFF_VIEWS := $(HANDOFF_STEM).gds $(HANDOFF_STEM).lef $(HANDOFF_STEM).v $(HANDOFF_STEM)_physical.v $(HANDOFF_SPEFS) \
-  $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_STEM)_chains.json
+  $(HANDOFF_SDCS) $(HANDOFF_LIBS) $(HANDOFF_TEST_LIBS) $(HANDOFF_STEM)_chains.json
 HANDOFF_DROP := $(HANDOFF_DIR)/drop/drop_report.txt $(HANDOFF_DIR)/drop/VDD_drop.png $(HANDOFF_DIR)/drop/VSS_drop.png
 HANDOFF_TIMING := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing/summary_$(c).txt)
-HANDOFF_TOPS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/top_$(c).txt)
+HANDOFF_TOPS := $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/top_$(c).txt) \
+  $(foreach m,$(HANDOFF_TEST_MODELS),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/readback/top_$(m)_$(c).txt))
 HANDOFF_READBACK := $(HANDOFF_TIMING) $(HANDOFF_TOPS) $(HANDOFF_DIR)/readback/physical.txt
 
 .PHONY: handoff
@@ -62,8 +66,28 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(ROUTED_DEF) flow/handoff.tcl flow/setup.tcl scripts
 $(HANDOFF_STEM)_%.lib: $(HANDOFF_STEM)_%.spef $(HANDOFF_STEM)_func.sdc flow/handoff_timing.tcl
 	grep -v '^set_driving_cell' $(HANDOFF_STEM)_func.sdc > $(HANDOFF_DIR)/work/model_$*.sdc
 	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* HANDOFF_LIBS="$(handoff_libs_$*)" HANDOFF_SPEF=$(HANDOFF_STEM)_$*.spef \
-	  HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/model_$*.sdc HANDOFF_MODEL=$@ \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/model_$*.sdc HANDOFF_MODEL=$@ HANDOFF_MODEL_NAME=$(DESIGN_TOP)_$* \
 	  $(PNR_RUN) -log $(HANDOFF_DIR)/work/model_$*.log flow/handoff_timing.tcl
+
+# Scan shift model: the shift mode's constraints with test_mode and scan_en
+# left free, so that both pins get their arcs (scan_en to every scan enable
+# and clock-gate test enable, test_mode through the reset bypasses and the
+# scan_out gates). With scan_en free the model also holds the capture paths,
+# each input's arcs the worse of shift and capture.
+$(HANDOFF_STEM)_shift_%.lib: $(HANDOFF_STEM)_%.spef $(HANDOFF_STEM)_shift.sdc flow/handoff_timing.tcl
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis .*{scan_en}' -e '^set_case_analysis .*{test_mode}' \
+	  $(HANDOFF_STEM)_shift.sdc > $(HANDOFF_DIR)/work/model_shift_$*.sdc
+	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* HANDOFF_LIBS="$(handoff_libs_$*)" HANDOFF_SPEF=$(HANDOFF_STEM)_$*.spef \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/model_shift_$*.sdc HANDOFF_MODEL=$@ HANDOFF_MODEL_NAME=$(DESIGN_TOP)_shift_$* \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/work/model_shift_$*.log flow/handoff_timing.tcl
+
+# Scan capture model: the capture mode as it runs, test_mode high and scan_en
+# low, with the reset synchronizers bypassed
+$(HANDOFF_STEM)_capture_%.lib: $(HANDOFF_STEM)_%.spef $(HANDOFF_STEM)_capture.sdc flow/handoff_timing.tcl
+	grep -v '^set_driving_cell' $(HANDOFF_STEM)_capture.sdc > $(HANDOFF_DIR)/work/model_capture_$*.sdc
+	HANDOFF_STAGE=$(HANDOFF_STAGE) HANDOFF_CORNER=$* HANDOFF_LIBS="$(handoff_libs_$*)" HANDOFF_SPEF=$(HANDOFF_STEM)_$*.spef \
+	  HANDOFF_MODEL_SDC=$(HANDOFF_DIR)/work/model_capture_$*.sdc HANDOFF_MODEL=$@ HANDOFF_MODEL_NAME=$(DESIGN_TOP)_capture_$* \
+	  $(PNR_RUN) -log $(HANDOFF_DIR)/work/model_capture_$*.log flow/handoff_timing.tcl
 
 # Scan-chain description
 $(HANDOFF_STEM)_chains.json: $(ROUTED_DEF) scripts/scan_chains.py
@@ -93,13 +117,32 @@ $(HANDOFF_DIR)/readback/physical.txt: $(HANDOFF_STEM)_physical.v flow/handoff_li
 	python3 scripts/check_handoff.py logs --expect "handoff link:" $(HANDOFF_DIR)/readback/physical.log
 
 # Read-back: abstract and timing model as a macro in a small top
+# A functional model times the clock and the functional pins; a test model
+# must also time each scan and test pin from the small top
+HANDOFF_TEST_PINS := scan_in scan_en test_mode scan_out
 $(HANDOFF_DIR)/readback/top_%.txt: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_%.lib flow/handoff_top.tcl
 	@mkdir -p $(HANDOFF_DIR)/readback
-	HANDOFF_CORNER=$* HANDOFF_LEF=$(HANDOFF_STEM).lef HANDOFF_LIB=$(HANDOFF_STEM)_$*.lib \
+	HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_TIMED_PINS= HANDOFF_LEF=$(HANDOFF_STEM).lef HANDOFF_LIB=$(HANDOFF_STEM)_$*.lib \
 	  HANDOFF_WORK=$(HANDOFF_DIR)/readback HANDOFF_RESULT=$@ \
 	  $(TOP_RUN) flow/handoff_top.tcl > $(HANDOFF_DIR)/readback/top_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/readback/top_$*.log; exit 1; }
 	python3 scripts/check_handoff.py logs --expect "handoff top: min worst slack" $(HANDOFF_DIR)/readback/top_$*.log
+
+$(HANDOFF_DIR)/readback/top_shift_%.txt: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_shift_%.lib flow/handoff_top.tcl
+	@mkdir -p $(HANDOFF_DIR)/readback
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_TIMED_PINS="$(HANDOFF_TEST_PINS)" HANDOFF_LEF=$(HANDOFF_STEM).lef \
+	  HANDOFF_LIB=$(HANDOFF_STEM)_shift_$*.lib HANDOFF_WORK=$(HANDOFF_DIR)/readback HANDOFF_RESULT=$@ \
+	  $(TOP_RUN) flow/handoff_top.tcl > $(HANDOFF_DIR)/readback/top_shift_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/readback/top_shift_$*.log; exit 1; }
+	python3 scripts/check_handoff.py logs --expect "handoff top: min worst slack" $(HANDOFF_DIR)/readback/top_shift_$*.log
+
+$(HANDOFF_DIR)/readback/top_capture_%.txt: $(HANDOFF_STEM).lef $(HANDOFF_STEM)_capture_%.lib flow/handoff_top.tcl
+	@mkdir -p $(HANDOFF_DIR)/readback
+	HANDOFF_CORNER=$* HANDOFF_MODE=capture HANDOFF_TIMED_PINS=scan_out HANDOFF_LEF=$(HANDOFF_STEM).lef \
+	  HANDOFF_LIB=$(HANDOFF_STEM)_capture_$*.lib HANDOFF_WORK=$(HANDOFF_DIR)/readback HANDOFF_RESULT=$@ \
+	  $(TOP_RUN) flow/handoff_top.tcl > $(HANDOFF_DIR)/readback/top_capture_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/readback/top_capture_$*.log; exit 1; }
+	python3 scripts/check_handoff.py logs --expect "handoff top: min worst slack" $(HANDOFF_DIR)/readback/top_capture_$*.log
 
 # Every view, each read back; any failed check fails the hand-off
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/work/flow_slacks.txt $(HANDOFF_DROP) $(HANDOFF_READBACK)
@@ -107,6 +150,10 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_DIR)/work/flow_slacks.txt $(HANDOFF_DROP) $(
 	python3 scripts/check_handoff.py pins --lef $(HANDOFF_STEM).lef --def $(ROUTED_DEF) || status=1; \
 	python3 scripts/check_handoff.py liberty --lef $(HANDOFF_STEM).lef --libs $(HANDOFF_LIBS) \
 	  --corners $(HANDOFF_CORNERS) || status=1; \
+	python3 scripts/check_handoff.py liberty --lef $(HANDOFF_STEM).lef \
+	  --libs $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_shift_$(c).lib) --corners $(HANDOFF_CORNERS) --timed $(HANDOFF_TEST_PINS) || status=1; \
+	python3 scripts/check_handoff.py liberty --lef $(HANDOFF_STEM).lef \
+	  --libs $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_STEM)_capture_$(c).lib) --corners $(HANDOFF_CORNERS) --timed scan_out || status=1; \
 	python3 scripts/check_handoff.py netlist --netlist $(HANDOFF_STEM).v --physical $(HANDOFF_STEM)_physical.v \
 	  --def $(ROUTED_DEF) --lef $(HANDOFF_STEM).lef --cell-lef $(STDCELL_LEF) || status=1; \
 	python3 scripts/check_handoff.py sdc $(HANDOFF_SDCS) || status=1; \

@@ -16,11 +16,11 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db [file join $::env(BUILD_DIR) $::env(HANDOFF_STAGE).odb]
 
-# Time the routed layout on its written parasitics in the functional mode
+# Time the routed layout on its written parasitics in the model's mode
 read_sdc $::env(HANDOFF_MODEL_SDC)
 read_spef $::env(HANDOFF_SPEF)
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_MODEL)
+write_timing_model -library_name $::env(HANDOFF_MODEL_NAME) -cell_name $design $::env(HANDOFF_MODEL)
 puts "handoff: wrote $::env(HANDOFF_MODEL)"

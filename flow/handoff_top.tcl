@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN_TOP)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set work_dir $::env(HANDOFF_WORK)
 file mkdir $work_dir
 
@@ -36,7 +37,7 @@ foreach mterm [$master getMTerms] {
 
 # Write a top with one port for each of them, wired straight to the block
 set top ${design}_top
-set top_file [file join $work_dir ${top}_$corner.v]
+set top_file [file join $work_dir ${top}_${mode}_$corner.v]
 set out [open $top_file w]
 puts $out "module $top ([join [dict keys $widths] {, }]);"
 dict for {name width} $widths {
@@ -60,24 +61,68 @@ place_inst -name u_block -origin {50 50} -orientation R0 -status FIRM
 set inst [[ord::get_db_block] findInst u_block]
 puts "handoff top: u_block placed at [$inst getLocation] [$inst getOrient]"
 
-# Time every port against each clock, the clocks apart from each other
-create_clock -name clk -period 6.666 [get_ports clk]
-create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
-create_clock -name tck -period 50.0 [get_ports tck]
-set_clock_groups -asynchronous -group clk -group clk_reg -group tck
+# Time every port against each clock: in use the clocks apart from each
+# other, on the tester all three from one 20 ns source in phase
+if {$mode eq "func"} {
+  create_clock -name clk -period 6.666 [get_ports clk]
+  create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
+  create_clock -name tck -period 50.0 [get_ports tck]
+  set_clock_groups -asynchronous -group clk -group clk_reg -group tck
+} else {
+  foreach clock {clk clk_reg tck} {
+    create_clock -name $clock -period 20.0 [get_ports $clock]
+  }
+}
 foreach clock {clk clk_reg tck} {
   set_input_delay 0.0 -clock $clock -add_delay [all_inputs -no_clocks]
   set_output_delay 0.0 -clock $clock -add_delay [all_outputs]
 }
 report_checks -path_delay max -group_path_count 1 -digits 3
 report_checks -path_delay min -group_path_count 1 -digits 3
+
+# Each bit of the pins that this model must time starts or ends a path
+set timed 0
+set untimed {}
+foreach port $::env(HANDOFF_TIMED_PINS) {
+  set pins [get_pins -quiet u_block/$port]
+  if {![llength $pins]} {
+    set pins [get_pins -quiet u_block/$port\[*\]]
+  }
+  if {![llength $pins]} {
+    error "u_block has no pin $port"
+  }
+  foreach pin $pins {
+    foreach delay {max min} {
+      if {[get_property $pin direction] eq "input"} {
+        set paths [find_timing_paths -to $pin -path_delay $delay]
+        if {![llength $paths]} {
+          set paths [find_timing_paths -through $pin -path_delay $delay]
+        }
+      } else {
+        set paths [find_timing_paths -through $pin -path_delay $delay]
+      }
+      if {[llength $paths]} {
+        incr timed
+      } else {
+        lappend untimed "[get_full_name $pin] ($delay)"
+      }
+    }
+  }
+}
+if {[llength $untimed]} {
+  error "no path through [llength $untimed] pins at $corner in $mode: [lrange $untimed 0 7]"
+}
+if {[llength $::env(HANDOFF_TIMED_PINS)]} {
+  puts "handoff top: $timed setup and hold paths through the pins $::env(HANDOFF_TIMED_PINS) ($mode, $corner)"
+}
+
 set result [open $::env(HANDOFF_RESULT) w]
 foreach delay {max min} {
   set slack [sta::worst_slack -$delay]
   if {abs($slack) > 1e20} {
     error "no $delay path through u_block at $corner"
   }
-  puts $result [format "%s %s %.3f" $corner $delay $slack]
-  puts [format "handoff top: %s worst slack %.3f ns at %s" $delay $slack $corner]
+  puts $result [format "%s %s %s %.3f" $mode $corner $delay $slack]
+  puts [format "handoff top: %s worst slack %.3f ns at %s in %s" $delay $slack $corner $mode]
 }
 close $result

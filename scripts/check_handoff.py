@@ -396,10 +396,14 @@ def check_liberty(args):
                       + "".join(f"; {label} {' '.join(names[:5])}" for label, names in
                                 (("missing", missing), ("extra", extra), ("other direction", turned)) if names))
         arcs = {}
+        timed = set()
         for name, (pin_attributes, timings) in pins.items():
             for kind, arguments, timing_attributes, tables in timings:
                 if kind != "timing":
                     continue
+                # An arc belongs to the pin it ends on and names the pin it starts from
+                timed.add(name)
+                timed.update(timing_attributes.get("related_pin", "").split())
                 timing_type = timing_attributes.get("timing_type", "combinational")
                 if timing_type in ("max_clock_tree_path", "rising_edge", "falling_edge", "combinational"):
                     for table in ("cell_rise", "cell_fall"):
@@ -407,6 +411,13 @@ def check_liberty(args):
                         if number is not None:
                             arcs[(name, timing_attributes.get("related_pin", ""), timing_type, table)] = number
         views[corner] = arcs
+        # Pins that this model must time: every bit of each named port
+        for port in args.timed:
+            bits = sorted(name for name in signals if re.sub(r"\[[0-9]+\]$", "", name) == port)
+            untimed = [name for name in bits if name not in timed]
+            check.require(bits and not untimed,
+                          f"{corner}: {len(bits) - len(untimed)} of {len(bits)} bits of {port} have timing arcs"
+                          + (f" (none on {' '.join(untimed[:4])})" if untimed else ""))
 
     # Delays fall from slow to fast: a fast view with the slow corner's delays fails here
     if len(views) == len(args.corners) and len(views) > 1:
@@ -680,6 +691,7 @@ def main():
     liberty.add_argument("--lef", required=True)
     liberty.add_argument("--libs", nargs="+", required=True)
     liberty.add_argument("--corners", nargs="+", required=True)
+    liberty.add_argument("--timed", nargs="*", default=[], help="ports whose every bit needs a timing arc")
     sdc = commands.add_parser("sdc", help="constraints that need nothing outside themselves")
     sdc.add_argument("sdcs", nargs="+")
     netlist = commands.add_parser("netlist", help="netlists against the DEF's components and the LEF's pins")
