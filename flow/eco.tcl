@@ -20,6 +20,125 @@ repair_routed_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(
   -fill_share 0.012 -extract_args [list -ext_model_file $rules] \
   -route_args [list -bottom_routing_layer Metal1 -top_routing_layer Metal5 -droute_time_limit $::env(ROUTE_TIME_LIMIT)]
 
+# Clock skew on the extracted layout. The tree builder balances on estimated
+# wires, and once routed and extracted a few leaves of one gated branch can
+# lie later than its bound allows (b4: 0.308 ns of clk skew at slow, eleven
+# registers over, all under two buf_4 leaves of the datapath gate's tree).
+# Measure the registers' clock arrival as the project's clock check does,
+# give each leaf buffer that drives a register later than the earliest one
+# plus SKEW_ECO_TARGET the next larger size, place it with every other cell
+# held, and route its nets again.
+proc register_arrivals {clock corner} {
+  set head "($clock ^) r "
+  set arrivals {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match */A_CLK $name] || [string match */A_BIST_CLK $name]} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+      dict set arrivals $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {![dict size $arrivals]} {
+    error "no register arrivals for $clock at $corner"
+  }
+  return $arrivals
+}
+
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} scale {1.12 0.88} {
+    exec python3 scripts/scale_spef.py $spef $spef.$corner $scale >@ stdout
+    read_spef -corner $corner $spef.$corner
+  }
+}
+
+proc skew_figures {arrivals} {
+  set times [lsort -real [dict values $arrivals]]
+  list [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]
+}
+
+proc speed_up_late_leaves {clock target spef} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  extract_corners $spef
+  set arrivals [register_arrivals $clock slow]
+  lassign [skew_figures $arrivals] low high skew
+  puts [format "skew eco: %s at slow before, %d registers at %.3f to %.3f ns, skew %.3f ns, target %.3f" \
+    $clock [dict size $arrivals] $low $high $skew $target]
+  set leaves {}
+  dict for {name arrival} $arrivals {
+    if {$arrival <= $low + $target} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "skew eco: no single driver on the clock net of $name"
+    }
+    dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $name
+  }
+  if {![dict size $leaves]} {
+    puts "skew eco: no register over the target"
+    return
+  }
+  global_route -start_incremental
+  set resized {}
+  dict for {leaf sinks} $leaves {
+    set inst [$block findInst $leaf]
+    set master [[$inst getMaster] getName]
+    set at [lsearch -exact $sizes $master]
+    if {$at < 0 || $at == [llength $sizes] - 1} {
+      puts "skew eco: $leaf ($master) drives [llength $sinks] late registers and has no larger size"
+      continue
+    }
+    set bigger [lindex $sizes [expr {$at + 1}]]
+    $inst swapMaster [$db findMaster $bigger]
+    lappend resized $inst
+    puts "skew eco: $leaf $master -> $bigger for [llength $sinks] late registers"
+  }
+  if {![llength $resized]} {
+    error "skew eco: registers over the target, but no leaf to resize"
+  }
+
+  # Place the resized leaves with every other cell held where it is
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Route again each net on a resized leaf
+  set nets {}
+  foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+        lappend nets $net
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::env(ROUTE_TIME_LIMIT) -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  puts "skew eco: [llength $resized] leaves resized, [llength $nets] nets routed again"
+
+  extract_corners $spef
+  lassign [skew_figures [register_arrivals $clock slow]] low high skew
+  puts [format "skew eco: %s at slow after, %.3f to %.3f ns, skew %.3f ns" $clock $low $high $skew]
+}
+speed_up_late_leaves clk $::env(SKEW_ECO_TARGET) [file join $build_dir eco_skew.spef]
+
 # Fill the rows with plain fill cells; decap cells break the kit's M1.b rule
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
