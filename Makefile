@@ -385,6 +385,12 @@ pnr-script:
 	$(PNR_RUN) -log $(basename $(SCRIPT)).log $(SCRIPT)
 FORCE:
 
+# The ten worst setup and hold endpoints of a sign-off run, from its reports
+WORST_RUN ?= build/signoff_full
+.PHONY: worst-endpoints
+worst-endpoints:
+	python3 scripts/worst_endpoints.py $(WORST_RUN)
+
 # Hand-off views of the routed block
 include flow/handoff.mk
 
