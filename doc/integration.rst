@@ -126,7 +126,7 @@ pin by one period of the clock it resets, in every mode, and has no hold check
 because it is asserted at any time.
 
 The budgets count from the clock edge as it reaches the block's own
-registers, at the mean arrival of the clock tree, which is about 2.3 ns after
+registers, at the mean arrival of the clock tree, which is about 2.2 ns after
 the ``clk`` pin at the slow corner. They do not count from the clock pin. The
 block was timed with a setup uncertainty of 0.2 ns, a hold uncertainty of
 0.05 ns and 5% on-chip variation on cells and wires. Time the chip with the

@@ -520,8 +520,9 @@ Die size
    ============================= ============== ===============================================
 
    The rows are rounded up, so that the sized area lands at or just under 62%.
-   The routed layout ``b4`` holds 3,894,480 um2 of cells and macros, 61.73% by
-   the project's own check, which fails a layout outside 61.5% to 62.5%.
+   The routed layout ``b5`` of release 1.1 holds 3,894,507 um2 of cells and
+   macros, 61.73% by the project's own check, which fails a layout outside
+   61.5% to 62.5%.
    Release 1.0 (layout ``route_13``) had a die of 3253.92 x 2033.64 um at
    60.16%, sized from the first full pass before closure removed about 10,000
    repair buffers.
@@ -763,8 +764,14 @@ Clock trees
    the ``clk`` tree had been balanced to 0.07 ns at the slow corner and came
    out 0.34 ns wide once extracted, because those values overstate the long
    trunks in the west. With the extraction rules the extracted ``clk`` tree of
-   layout ``route_13`` has 0.195 ns of skew at the slow corner, with insertion
-   delays from 2.23 to 2.43 ns.
+   layout ``route_13`` had 0.195 ns of skew at the slow corner, with insertion
+   delays from 2.23 to 2.43 ns. On the smaller die the tree was balanced to
+   0.093 ns and came out 0.308 ns wide once routed, with the late end in one
+   branch of the datapath clock gate. The ECO on the routed layout therefore
+   measures the registers' arrival on its own extraction and gives each leaf
+   buffer of a register later than the earliest plus 0.26 ns the next larger
+   size: in layout ``b5`` three leaves, for 0.266 ns of skew at the slow
+   corner and insertion delays from 2.09 to 2.36 ns.
 
    After the tree is built the constraints are read again with the tree marked
    as built, so that every port budget counts from the mean arrival of its
