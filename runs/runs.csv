@@ -33,3 +33,8 @@ b2,2026-12-24,"6d6c5aa without the strap rule, die from 3,921,489 um2",route wit
 b3,2026-12-24,"6d6c5aa without the strap rule, die from 3,905,000 um2",route with ECO,,,,0,19,2257108,"utilization 61.97%; routed repair reached +0.303 ns; 19 router violations on VSS TopVia1 and Metal5 where a TopMetal1 strap stood over the field's east edge"
 b4,2026-12-24,6d6c5aa,route with ECO and flow gate,0.091,0.000,0.064,0,0,2241595,"utilization 61.73%; 159,247 cells without fill; ties 2,157; gate passed in every mode; floorplan check, early run and equivalence (exit 0) passed"
 signoff_12,2026-12-24,6d6c5aa,"sign-off (slack, electrical) on b4",0.240,0.000,0.079,0,,2241595,"slack 96 of 96, electrical 46 of 46 in 509 s; the gate read setup +0.091 and hold +0.064, below sign-off on both"
+signoff_13,2026-12-24,b952f66,sign-off (whole) on b4 with --record,,,,0,0,2241595,"own clock check failed: clk skew 0.308 ns at slow (limit 0.3); every other own check and netlist simulation passed; the sign-off command printed nothing and make ended with exit 2 (cause not found); a sign-off without --record was stopped after 10 min"
+b5,2026-12-24,97676b8,route with ECO and flow gate,0.091,0.000,0.064,0,0,2241622,"b4 with the skew ECO: 3 leaf buffers buf_4 to buf_8, 4 nets routed again, clk skew 0.308 to 0.266 ns at slow; gate passed in every mode; equivalence exit 0 in 27 s"
+signoff_14,2026-12-24,43c4c53,sign-off (whole) on b5 with --record,0.240,0.000,0.079,0,0,2241622,"SIGNOFF PASS, 29 checks passed; own checks and netlist simulations passed; static drop 1.096% VDD, 1.068% VSS at 163.0 mW; 39 min 55 s for make signoff"
+signoff_15,2026-12-24,43c4c53,"sign-off (power, ir) on b5, MBIST run",,,,,,,"power 192.6 mW over the MBIST window; drop 1.456% VDD, 1.355% VSS, scaled to 1.25 x full rate (203.7 mW) 1.540% and 1.434%, limit 2%"
+handoff_b5,2026-12-24,43c4c53,make handoff on b5,0.091,0.000,0.064,,,2241622,"every view built and read back in 4 min 40 s; shift and capture models at three corners with arcs on every scan and test pin"
