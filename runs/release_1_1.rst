@@ -299,3 +299,18 @@ The read-back of the netlist, parasitics and constraints matched the flow's
 slack in every mode and corner within 0.2 ns (func at slow: setup +0.091,
 hold +0.109 ns; at fast hold +0.064 ns), and the drop maps come from
 ``signoff_14``: VDD 13.16 mV (1.096%), VSS 12.82 mV (1.068%).
+
+``drc_extra_2``: the kit's extra DRC rules
+------------------------------------------
+
+``make drc-extra`` ran the sign-off command's drc group with the kit's extra
+rules on ``b5``, with an ``--out`` of its own, beside ``signoff_15`` and the
+hand-off::
+
+   PASS  drc          3 of 3 items passed, 5058 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist, RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+   extra DRC rules: exit 0 after 5064 s
+
+No marker to fix or list. Release 1.0's ``route_13`` had passed the same run
+in 5,036 s (``drc_extra_1``).
