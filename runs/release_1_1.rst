@@ -17,9 +17,12 @@ Run             Commit       What it decided
 ``b5``          ``97676b8``  ``b4`` with the skew ECO: skew 0.266 ns, gate unchanged
 ``signoff_14``  ``43c4c53``  ``make signoff --record`` on ``b5``: ``SIGNOFF PASS``, 29
                              checks, every own check and netlist simulation passed
-``signoff_15``  ``43c4c53``  power and ir on the MBIST run of ``b5``
-``drc_extra_2`` ``43c4c53``  the kit's extra DRC rules on ``b5``
-``signoff_16``  see below    the release run of ``b5``
+``signoff_15``  ``43c4c53``  power and ir on the MBIST run of ``b5``: 1.540% and 1.434%
+                             scaled to 1.25 times full rate
+``handoff_b5``  ``43c4c53``  ``make handoff`` with the scan test models: every view read
+                             back
+``drc_extra_2`` ``43c4c53``  the kit's extra DRC rules on ``b5``: 3 of 3 items passed
+``signoff_16``  ``6404a43``  the release run of ``b5``: ``SIGNOFF PASS``, release 1.1
 =============== ============ ===========================================================
 
 ``signoff_13``: clock skew over its limit
@@ -314,3 +317,49 @@ hand-off::
 
 No marker to fix or list. Release 1.0's ``route_13`` had passed the same run
 in 5,036 s (``drc_extra_1``).
+
+``signoff_16``: the release run
+-------------------------------
+
+``signoff run signoff/irkutskel_dpp.toml --release`` at ``6404a43``, on the
+clone's build of ``b5`` (its layout unchanged since ``43c4c53``; the commits
+between change documents only), with an ``--out`` of its own, in 27 min::
+
+   PASS  electrical   46 of 46 items passed, 671 s
+   PASS  slack        96 of 96 items passed, 689 s
+   PASS  clocks       55 of 55 items passed, 963 s
+   PASS  ir           2 of 2 items passed, 1244 s
+   PASS  lvs          12 of 12 items passed, 1573 s
+   PASS  drc          3 of 3 items passed, 1616 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS irkutskel_dpp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found every figure within 2% of ``runs/signoff.csv`` as
+``signoff_14`` wrote it, and ``signoff/pending`` lists nothing. Release 1.1
+is layout ``b5`` at ``6404a43``.
+
+What changed from release 1.0
+-----------------------------
+
+========================================= ================== ==================
+Figure                                    1.0 (``route_13``) 1.1 (``b5``)
+========================================= ================== ==================
+die                                       3253.92 x 2033.64  3205.44 x 2003.40
+die area                                  6,617,302 um2      6,421,778 um2
+utilization (own check)                   60.16%             61.73%
+cells without fill                        159,469            159,247
+cell area without fill                    2,259,062 um2      2,241,622 um2
+synthesis and scan                        2,024,736 um2      2,003,348 um2
+repair buffers                            147,601 um2        144,766 um2
+clock tree                                42,219 um2         46,563 um2
+tie cells                                 26,911 um2         15,655 um2
+hold buffers (breakdown)                  12,795 um2         26,269 um2
+setup, sign-off (flow's gate)             +0.209 (+0.121) ns +0.240 (+0.091) ns
+hold, sign-off (flow's gate)              +0.030 (+0.059) ns +0.079 (+0.064) ns
+clk skew at slow, own check               0.195 ns           0.266 ns
+static drop VDD / VSS, full rate          1.062% / 1.035%    1.096% / 1.068%
+MBIST drop scaled, VDD / VSS              1.484% / 1.391%    1.540% / 1.434%
+release run                               ``signoff_10``     ``signoff_16``
+========================================= ================== ==================

@@ -39,3 +39,4 @@ signoff_14,2026-12-24,43c4c53,sign-off (whole) on b5 with --record,0.240,0.000,0
 signoff_15,2026-12-24,43c4c53,"sign-off (power, ir) on b5, MBIST run",,,,,,,"power 192.6 mW over the MBIST window; drop 1.456% VDD, 1.355% VSS, scaled to 1.25 x full rate (203.7 mW) 1.540% and 1.434%, limit 2%"
 handoff_b5,2026-12-24,43c4c53,make handoff on b5,0.091,0.000,0.064,,,2241622,"every view built and read back in 4 min 40 s; shift and capture models at three corners with arcs on every scan and test pin"
 drc_extra_2,2026-12-24,43c4c53,"sign-off (drc with the kit's extra rules) on b5",,,,,0,2241622,"make drc-extra: drc passed, 3 of 3 items, 5,058 s; density not checked"
+signoff_16,2026-12-24,6404a43,sign-off (whole) on b5 with --release,0.240,0.000,0.079,0,0,2241622,"SIGNOFF PASS with the release bars: 30 checks passed, record 23 of 23 within 2% of runs/signoff.csv, nothing pending; release 1.1; 27 min"
