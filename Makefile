@@ -355,7 +355,21 @@ sim-checks:
 	$(MAKE) sim-mbist-power || status=1; \
 	exit $$status
 
-# Continuous integration: model checks, bench, the flow through detailed
+# Unit benches of the register port, the positioner and the MBIST controller
+# with its TAP, each built on its own
+UNIT_BENCHES := register_port positioner mbist_tap
+UNIT_DIR := build/unit
+.PHONY: unit-benches
+unit-benches:
+	mkdir -p $(UNIT_DIR)
+	status=0; for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench $$bench: building and running, log $(UNIT_DIR)/$$bench.log"; SECONDS=0; \
+	  if BUILD_DIR=$(UNIT_DIR)/$$bench sh tb/unit/run_$$bench.sh > $(UNIT_DIR)/$$bench.log 2>&1; then \
+	    echo "unit bench $$bench: pass in $$SECONDS s"; \
+	  else status=1; tail -15 $(UNIT_DIR)/$$bench.log; echo "unit bench $$bench: FAIL after $$SECONDS s"; fi; \
+	done; exit $$status
+
+# Continuous integration: model checks, bench, unit benches, the flow through detailed
 # routing with its gate, constraints on the placed layout, and equivalence
 # Only a decided proof passes: an undecided one fails as a difference does
 CI_EQUIV_BUDGET_S ?= 900
@@ -366,6 +380,7 @@ ci:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
+	$(MAKE) unit-benches
 	$(MAKE) THREADS=8 EQUIV_BUDGET_S=$(CI_EQUIV_BUDGET_S) equiv
 
 # Whole build from a clean checkout to GDS, then sign-off and the own checks;
