@@ -363,6 +363,7 @@ CI_EQUIV_BUDGET_S ?= 900
 ci:
 	python3 -m pytest -q model
 	$(MAKE) THREADS=8 sim-workload
+	$(MAKE) counter-proof
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
@@ -390,6 +391,11 @@ WORST_RUN ?= build/signoff_full
 .PHONY: worst-endpoints
 worst-endpoints:
 	python3 scripts/worst_endpoints.py $(WORST_RUN)
+
+# Proof of the four event counters of csr, with two bad copies that must fail
+.PHONY: counter-proof
+counter-proof:
+	bash formal/counter_proof.sh
 
 # Hand-off views of the routed block
 include flow/handoff.mk
