@@ -81,7 +81,7 @@ def run_logged(words, log_path, timeout, cwd=ROOT):
             raise CheckError(f"{Path(words[0]).name} ran past {timeout} s (log {log_path})")
         except FileNotFoundError:
             raise CheckError(f"tool not found: {words[0]}")
-    say(f"finished in {time.monotonic() - start:.1f} s with exit code {result.returncode}")
+    say(f"finished {log_path.name} in {time.monotonic() - start:.1f} s with exit code {result.returncode}")
     return result.returncode, log_path.read_text(errors="replace")
 
 
