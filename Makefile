@@ -316,7 +316,7 @@ SIM_SPEF ?= $(if $(filter $(BUILD_DIR)/route/final.v,$(SIM_NETLIST)),$(BUILD_DIR
 TYP_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 SIM_ARGS = --netlist $(SIM_NETLIST) --layout-tool "$(POWER_RUN)" --build $(SIM_DIR)
-.PHONY: sim-reset sim-scan sim-mbist sim-mbist-power sim-checks sim-workload
+.PHONY: sim-reset sim-scan sim-mbist sim-mbist-power sim-checks sim-workload sim-bench
 SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(m).v) \
   $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -328,6 +328,14 @@ sim-workload:
 	  +test=workload +load_period_ns=40 +period_ns=6.666 > $(SIM_DIR)/workload_four_state.log 2>&1 || true
 	grep -v '^- ' $(SIM_DIR)/workload_four_state.log | tail -4
 	grep -q '^BENCH PASS' $(SIM_DIR)/workload_four_state.log
+
+# Every run of the bench on the RTL in four states, one after another
+BENCH_RUN_TIMEOUT ?= 300
+sim-bench:
+	SECONDS=0; status=0; \
+	python3 scripts/sim/bench_runs.py --simulator "$(SIM_RUN) +define+FUNCTIONAL" --models $(SIM_MODELS) \
+	  --build $(SIM_DIR)/bench --timeout $(BENCH_RUN_TIMEOUT) || status=$$?; \
+	echo "sim-bench: exit $$status after $$SECONDS s"; exit $$status
 
 sim-reset:
 	status=0; \
