@@ -358,6 +358,7 @@ sim-mbist-power: sim-mbist
 sim-checks:
 	status=0; \
 	$(MAKE) sim-workload || status=1; \
+	$(MAKE) sim-bench || status=1; \
 	$(MAKE) sim-reset || status=1; \
 	$(MAKE) sim-scan || status=1; \
 	$(MAKE) sim-mbist-power || status=1; \
@@ -386,6 +387,7 @@ ci:
 	python3 -m pytest -q model
 	$(MAKE) THREADS=8 sim-workload
 	$(MAKE) counter-proof
+	$(MAKE) THREADS=8 sim-bench
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
