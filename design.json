@@ -78,7 +78,8 @@
       "+test=regs",
       "+test=tap",
       "+test=resets",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=reg_resets"
     ],
     "timescale": "1ns/1ps"
   },
