@@ -163,12 +163,14 @@ Resets seen from the ports
 Reset          What the ports show
 ============== ============================================================================
 rst_n          ``evt_valid`` low and ``adc_valid`` ignored until release. From the
-               third ``clk_reg`` edge of the reset ``reg_ack`` stays low; a pending
+               third ``clk_reg`` edge of the reset no acknowledge rises; a pending
                request is performed after release and then acknowledged once. An
                access that the core finished just before the reset can still be
                acknowledged, with correct data, within the first two ``clk_reg``
-               cycles of the reset, because the copy of the reset is synchronized. Settings and counters return to their reset
-               values; tables keep their rows. A running self-test ends as aborted.
+               cycles of the reset, because the copy of the reset is synchronized.
+               That acknowledge stays high until ``reg_req`` falls. Settings and
+               counters return to their reset values; tables keep their rows. A
+               running self-test ends as aborted.
 rst_reg_n      ``reg_ack`` low. ``PAGE``, the staged low word and the held high word
                clear. After release no request is taken for 16 ``clk_reg`` cycles.
                The host writes ``PAGE`` again and repeats the whole row operation

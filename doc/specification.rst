@@ -348,8 +348,8 @@ drives the resets directly.
 table arbiter and MBIST. The tables keep their contents, and so do ``PAGE``,
 the staged low word and the held high word, which live in ``clk_reg``. Its
 copy in the ``clk_reg`` domain holds the bridge request low and blocks the
-acknowledge, so from the third ``clk_reg`` edge of the reset ``reg_ack`` stays
-low. An acknowledge that rose before that, for an access finished before the
+acknowledge, so from the third ``clk_reg`` edge of the reset no acknowledge
+rises. An acknowledge that rose before that, for an access finished before the
 reset, stays high with its data until ``reg_req`` falls. An access
 pending in ``clk_reg`` is issued again after release and performed then. The
 copy reaches ``clk_reg`` through two stages on both edges, so ``rst_n`` must
