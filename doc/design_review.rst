@@ -7,7 +7,8 @@ A second reading of the plan added the cases DR-14 to DR-19, a review of
 the changes made during implementation added DR-20 to DR-26, and a review of
 the closure changes (the outline at 62%, power over the full-rate window and
 the TDO enable) added DR-27 to DR-30. DR-31 was found by the four-state
-simulation of the workload. Each row gives the
+simulation of the workload. DR-32 to DR-37 close the weaknesses that the
+testbench listed of its own at release 1.1. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -261,3 +262,58 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - ``trst_n`` clears the run level. A running self-test ignores the fall,
        because only a rise starts one.
      - four-state run of the workload; ``mbist`` run
+   * - DR-32
+     - No run issued a host request while the clk side was in reset or in the
+       first cycle the handshake allows after an acknowledge, so the
+       ``core_ready && !ack_seen`` term of the register port's ``ready``
+       could be lost unseen (mutant 97 of the ``control`` draw).
+     - medium
+     - None needed in the design. The bench's host now issues requests in
+       each ``clk_reg`` cycle of ``rst_n`` and back to back, at 40 ns and at
+       8 ns.
+     - ``reg_resets`` run; the ``control`` draw catches 97
+   * - DR-33
+     - The interface let ``reg_ack`` stay low from the third ``clk_reg`` edge
+       of ``rst_n``, where the specification holds an earlier acknowledge
+       until ``reg_req`` falls, and the bench's monitor followed the
+       interface.
+     - low
+     - The interface states the held acknowledge; the monitor fails only a
+       rise from that edge, or a high acknowledge with ``reg_req`` low.
+     - ``reg_resets`` run: early acknowledges held past the third edge
+   * - DR-34
+     - No test reached the counters' stop at their maximum or the high bits
+       of their increment (mutant 108 of the ``control`` draw), since the
+       bench cannot count 131,072 events.
+     - medium
+     - None needed in the design. A proof of the four counters, bound to
+       ``csr``, covers every bit of the increment, the stop at all ones and
+       the clear against an event. 108 stays a survivor of the bench.
+     - ``make counter-proof``: k-induction with z3; bad copies without the
+       stop and with bit 17 of the increment held at 0 both fail
+   * - DR-35
+     - The memory self-test's fail paths were checked with one stuck bit, so
+       a March test's other fault kinds and the reported address of each
+       were never seen.
+     - medium
+     - None needed in the design. Stuck-at 0 and 1, both transition faults
+       and aliased rows are planted on a macro of each size, at rows 0, 255
+       and between, each with its page and first failing address read
+       through the TAP.
+     - ``make sim-mbist`` on the final netlist (15 fault runs) and the MBIST
+       unit bench
+   * - DR-36
+     - ``calib_sweep`` failed in four-state simulation, because it left most
+       tables unloaded, and only the workload ran in four states.
+     - low
+     - ``calib_sweep`` loads the tables of the ``calib`` case. Every bench
+       run runs in four states.
+     - ``make sim-bench`` in CI and in ``make signoff``
+   * - DR-37
+     - The rule that a rise of the MBIST run level during a test is ignored
+       was never exercised.
+     - medium
+     - None needed in the design. The bench raises the level 75 cycles into
+       a test, in its middle and 34 cycles before its end.
+     - ``mbist`` run: each test keeps its length and passes, and no second
+       test starts
