@@ -2,6 +2,10 @@ name,figure,value
 irkutskel_dpp,bench_event_interval_cycles,54
 irkutskel_dpp,bench_event_latency_cycles,74
 irkutskel_dpp,bench_mbist_cycles,8243
+irkutskel_dpp,bench_mbist_late_margin_cycles,34
+irkutskel_dpp,bench_mbist_rise_late_cycles,8176
+irkutskel_dpp,bench_mbist_rise_middle_cycles,4103
+irkutskel_dpp,bench_mbist_rise_start_cycles,75
 irkutskel_dpp,bench_mbist_window_end_ns,58323.7
 irkutskel_dpp,bench_mbist_window_start_ns,3336.1
 irkutskel_dpp,bench_table_wait_cycles,54
