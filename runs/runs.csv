@@ -40,3 +40,6 @@ signoff_15,2026-12-24,43c4c53,"sign-off (power, ir) on b5, MBIST run",,,,,,,"pow
 handoff_b5,2026-12-24,43c4c53,make handoff on b5,0.091,0.000,0.064,,,2241622,"every view built and read back in 4 min 40 s; shift and capture models at three corners with arcs on every scan and test pin"
 drc_extra_2,2026-12-24,43c4c53,"sign-off (drc with the kit's extra rules) on b5",,,,,0,2241622,"make drc-extra: drc passed, 3 of 3 items, 5,058 s; density not checked"
 signoff_16,2026-12-24,6404a43,sign-off (whole) on b5 with --release,0.240,0.000,0.079,0,0,2241622,"SIGNOFF PASS with the release bars: 30 checks passed, record 23 of 23 within 2% of runs/signoff.csv, nothing pending; release 1.1; 27 min"
+so_func1,2026-12-24,521f424,"sign-off (bench, mutants, coverage) with the completed bench",,,,,,,"bench 16 of 16 in 31 s; mutants 26 of 30 and 19 of 20, 97 caught by reg_resets; lines 99.104%, branches 97.689%"
+signoff_17,2026-12-24,a0c076a,sign-off (whole) on b5 with --record,0.240,0.000,0.079,0,0,2241622,"SIGNOFF PASS, 29 checks; b5 rebuilt bit for bit; every own check and netlist simulation passed, with 11 bench runs in four states and 15 MBIST fault runs; 52 min"
+signoff_18,2026-12-25,05fc9f9,sign-off (whole) on b5 with --release,0.240,0.000,0.079,0,0,2241622,"SIGNOFF PASS with the release bars: 30 checks passed, record 27 of 27 within 2% of runs/signoff.csv, nothing pending; b5 rebuilt from a clean clone (final DEF 459111db); release 1.2; 37 min"
