@@ -27,3 +27,17 @@ proc repair_extracted_routes {setup_margin hold_margin fill_share rules time_lim
 proc repair_setup_on_global_routes {setup_margin max_utilization} {
   repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization -skip_remap -few_cells
 }
+
+# Open a trial of the layout tool, which close_trial keeps or takes back
+# with its wiring
+proc open_trial {} {
+  begin_trial
+}
+
+proc close_trial {verdict} {
+  if {$verdict eq "keep"} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
