@@ -42,9 +42,10 @@ NETLIST := $(BUILD_DIR)/synth/$(DESIGN_TOP).v
 # Floorplan settings (the specification's floorplan section)
 # Cells and macros of the clock-gated design, from the routed layout g1
 # (3,828,899 um2 at 60.7% on release 1.1's outline) less the repair that
-# changes only failing paths; release 1.1 was sized from 3,905,000 um2
+# changes only failing paths, and about 28,000 um2 of spare cells; release 1.3 was
+# sized from 3,818,000 um2
 CORE_UTILIZATION ?= 62
-FROZEN_AREA_UM2 ?= 3818000
+FROZEN_AREA_UM2 ?= 3846000
 DIE_ASPECT ?= 1.6
 DIE_AREA_LIMIT_MM2 ?= 6.625
 WEST_REGION ?= 750
@@ -68,6 +69,9 @@ CROSS_STRAP_OFFSET ?= 1.89
 
 # Placement settings
 PLACE_DENSITY ?= 0.60
+# Spare groups: the column pitch in um, so that no cell stands over this far
+# (half perimeter) from a group
+SPARE_PITCH ?= 250
 REPAIR_MAX_UTILIZATION ?= 75
 REPAIR_TNS ?= 20
 # Tie cells: loads each within the kit's fanout limit, and their half-perimeter in um
@@ -126,7 +130,7 @@ export DESIGN_TOP BUILD_DIR THREADS ENGINES PLATFORM_DIR TECH_LEF STDCELL_LEF ST
   DIE_AREA_LIMIT_MM2 WEST_REGION MACRO_FIELD EAST_REGION MACRO_GAP \
   MACRO_HALO NORTH_PIN_SPAN MAX_LOCAL_DENSITY STRAP_WIDTH STRAP_PITCH STRAP_OFFSET \
   CROSS_STRAP_WIDTH CROSS_STRAP_PITCH CROSS_STRAP_OFFSET PLACE_DENSITY \
-  REPAIR_MAX_UTILIZATION REPAIR_TNS TIE_MAX_LOADS TIE_MAX_SPAN
+  REPAIR_MAX_UTILIZATION REPAIR_TNS TIE_MAX_LOADS TIE_MAX_SPAN SPARE_PITCH
 
 # Stage stamps hold a hash of the stage's input files and settings, and are
 # rewritten only when that hash changes, so a stage reruns on new content only.
@@ -188,7 +192,7 @@ pdn: $(BUILD_DIR)/3_pdn.odb
 
 # Global placement
 $(BUILD_DIR)/global.stamp: $(BUILD_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD_DIR)/3_pdn.def $(SDC_FILES) flow/setup.tcl $(PNR_HOOKS) flow/global_place.tcl $(KIT_VIEWS),$(PLACE_DENSITY) $(MACRO_HALO))
+	$(call stamp,$(BUILD_DIR)/3_pdn.def $(SDC_FILES) flow/setup.tcl $(PNR_HOOKS) flow/global_place.tcl flow/spares.tcl $(KIT_VIEWS),$(PLACE_DENSITY) $(MACRO_HALO) $(SPARE_PITCH))
 
 $(BUILD_DIR)/4_1_global.odb: $(BUILD_DIR)/global.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/4_1_global.log flow/global_place.tcl

@@ -15,14 +15,6 @@ set rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 # slower at sign-off than here, and the repair then left those paths alone.
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 
-# Repair setup and hold on extracted wires, route the changed nets again and
-# undo rounds that lose. The fill share of 1.2% of the period puts 12% more
-# capacitance on the wires near the target, as sign-off reads the slow
-# corner: on its own extraction the repair saw 0.16 ns of slack on an engine
-# path that the flow's gate read at 0.
-repair_extracted_routes $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 0.012 $rules $::env(ROUTE_TIME_LIMIT) \
-  $::env(ECO_RECOVER)
-
 # Clock skew on the extracted layout. The tree builder balances on estimated
 # wires, and once routed and extracted a few leaves of one gated branch can
 # lie later than its bound allows (b4: 0.308 ns of clk skew at slow, eleven
@@ -143,6 +135,86 @@ proc speed_up_late_leaves {clock target spef} {
   puts [format "skew eco: %s at slow after, %.3f to %.3f ns, skew %.3f ns" $clock $low $high $skew]
 }
 
+# Delay the early end of the tree. A leaf whose registers all come earlier
+# than the latest minus the target gets a buffer ahead of it, which adds a
+# stage and leaves its parent's load as it was; a smaller leaf would unload
+# the parent and bring its other leaves earlier (layout g3: 234 leaves made
+# smaller took the earliest register from 2.575 to 2.567 ns).
+proc delay_early_leaves {clock target spef} {
+  set block [ord::get_db_block]
+  extract_corners $spef
+  set arrivals [register_arrivals $clock slow]
+  lassign [skew_figures $arrivals] low high skew
+  puts [format "skew eco: %s at slow before delaying, %.3f to %.3f ns, skew %.3f ns, target %.3f" \
+    $clock $low $high $skew $target]
+  if {$skew <= $target} {
+    return
+  }
+  set leaves {}
+  dict for {name arrival} $arrivals {
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "skew eco: no single driver on the clock net of $name"
+    }
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    set early [expr {$arrival < $high - $target}]
+    dict set leaves $leaf [expr {[dict exists $leaves $leaf] ? [dict get $leaves $leaf] && $early : $early}]
+  }
+  global_route -start_incremental
+  set added {}
+  set nets {}
+  dict for {leaf early} $leaves {
+    if {!$early} continue
+    set inst [$block findInst $leaf]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input [$inst findITerm A]
+    lappend nets [[$input getNet] getName]
+    set box [$inst getBBox]
+    set count [llength $added]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $leaf/A] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_$count -net_name clock_delay_net_$count
+    lappend added clock_delay_$count
+    lappend nets [[$input getNet] getName]
+  }
+  if {![llength $added]} {
+    puts "skew eco: no leaf with early registers alone"
+    global_route -end_incremental
+    return
+  }
+
+  # Place the new buffers with every other cell held where it is
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_delay_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  connect_supplies
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "skew eco: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::env(ROUTE_TIME_LIMIT) -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  puts "skew eco: [llength $added] early leaves delayed by a buffer each"
+
+  extract_corners $spef
+  lassign [skew_figures [register_arrivals $clock slow]] low high skew
+  puts [format "skew eco: %s at slow after delaying, %.3f to %.3f ns, skew %.3f ns" $clock $low $high $skew]
+}
+
 # Clock slew at the registers. A register that placement left far from its
 # leaf buffer gets a slow clock edge (layout g2c: 0.209 ns at slow on a
 # 283 um leaf wire, 0.172 ns at the typical corner against sign-off's
@@ -217,7 +289,33 @@ proc mend_clock_slews {target spef} {
 # Mend the clock slews first, since a new buffer makes its register later,
 # then bring the late leaves in
 mend_clock_slews $::env(CLOCK_SLEW_ECO_NS) [file join $build_dir eco_skew.spef]
-speed_up_late_leaves clk $::env(SKEW_ECO_TARGET) [file join $build_dir eco_skew.spef]
+# Keep the larger late leaves only where the skew gains: a larger leaf loads
+# its parent and can make the other branches later (layout g3: 0.313 ns
+# before, 0.326 after), and then the early leaves are delayed instead
+set spef [file join $build_dir eco_skew.spef]
+extract_corners $spef
+lassign [skew_figures [register_arrivals clk slow]] low high skew_before
+open_trial
+speed_up_late_leaves clk $::env(SKEW_ECO_TARGET) $spef
+lassign [skew_figures [register_arrivals clk slow]] low high skew_after
+if {$skew_after < $skew_before} {
+  close_trial keep
+} else {
+  close_trial undo
+  extract_corners $spef
+  puts [format "skew eco: larger leaves taken back, skew %.3f ns with them against %.3f ns" $skew_after $skew_before]
+}
+delay_early_leaves clk $::env(SKEW_ECO_TARGET) $spef
+
+# Repair setup and hold on extracted wires, after the clock ECOs so that the
+# repair sees the final clock arrivals (layout g3: 117 leaves delayed after
+# the repair left -0.091 ns at slow), route the changed nets again and
+# undo rounds that lose. The fill share of 1.2% of the period puts 12% more
+# capacitance on the wires near the target, as sign-off reads the slow
+# corner: on its own extraction the repair saw 0.16 ns of slack on an engine
+# path that the flow's gate read at 0.
+repair_extracted_routes $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 0.012 $rules $::env(ROUTE_TIME_LIMIT) \
+  $::env(ECO_RECOVER)
 
 # Fill the rows with plain fill cells; decap cells break the kit's M1.b rule
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

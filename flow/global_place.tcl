@@ -68,4 +68,7 @@ foreach flop $held {
   $flop setPlacementStatus PLACED
 }
 
+# Add the spare cells
+source [file join $flow_dir spares.tcl]
+
 save_stage 4_1_global

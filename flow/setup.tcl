@@ -293,8 +293,8 @@ proc share_tie_cells {max_loads max_span} {
       error "tie cell [$inst getName] drives no signal net"
     }
     set net [$output getNet]
-    # A tie that drives a port keeps its net
-    if {[llength [$net getBTerms]]} {
+    # A tie that drives a port or a spare cell keeps its net
+    if {[llength [$net getBTerms]] || [$net isDoNotTouch]} {
       incr after
       continue
     }

@@ -46,7 +46,9 @@ def main():
             macro_area += area
         elif not FILL_MASTER.match(master):
             cell_area += area
-            if HOLD_NAME.match(component["name"]) or HOLD_MASTER.match(master):
+            # a spare delay cell is no hold buffer until a fix uses it
+            spare = component["name"].startswith("spare_")
+            if not spare and (HOLD_NAME.match(component["name"]) or HOLD_MASTER.match(master)):
                 hold_area += area
                 hold_count += 1
 
