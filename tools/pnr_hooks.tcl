@@ -41,3 +41,9 @@ proc close_trial {verdict} {
     end_trial -undo
   }
 }
+
+# Count opens, dead ends and rings of the wiring by the layout tool's own
+# check
+proc wiring_faults {} {
+  check_wiring -verbose
+}
