@@ -389,7 +389,7 @@ sim-checks:
 
 # Unit benches of the register port, the positioner and the MBIST controller
 # with its TAP, each built on its own
-UNIT_BENCHES := register_port positioner mbist_tap
+UNIT_BENCHES := register_port positioner mbist_tap event_time
 UNIT_DIR := build/unit
 # The register port bench builds csr and the bridge with their clock gates
 UNIT_WRAPPERS := $(CURDIR)/rtl/sync_2ff.sv $(CURDIR)/rtl/reset_sync.sv $(CURDIR)/rtl/clk_gate.sv \

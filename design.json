@@ -75,6 +75,7 @@
       "+test=mbist",
       "+test=mbist_traffic",
       "+test=mbist_sweep",
+      "+test=mbist_time",
       "+test=regs",
       "+test=tap",
       "+test=resets",

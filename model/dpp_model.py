@@ -1,5 +1,6 @@
 """Irkutskel-DPP reference model"""
 
+import copy
 from collections import deque
 from dataclasses import dataclass, field
 
@@ -257,6 +258,13 @@ class FrontEnd:
         self.first = self.trigger = self.phase = 0
         self.count = 0
 
+    def skip(self, first_of_test):
+        """Count a sample that arrives while a self-test runs. The front ends ignore it."""
+        if first_of_test:
+            self.remaining = 0
+            self.was_open = False
+        self.count += 1
+
     def step(self, sample):
         """Take one sample; return the Window that it closes, or None."""
         settings = self.settings
@@ -310,10 +318,35 @@ class FrontEnd:
         return window
 
 
-def build_windows(settings, samples):
+@dataclass
+class SelfTest:
+    """A self-test from sample `first` to the sample before `end`. CTRL.run is
+    cleared at its end and set again before sample `rerun`, if given."""
+    first: int
+    end: int
+    rerun: int = None
+
+
+def build_windows(settings, samples, self_tests=()):
+    for test in self_tests:
+        if test.end <= test.first or (test.rerun is not None and test.rerun < test.end):
+            raise ValueError(f"self-test {test} is out of order")
+
+    # the tests change CTRL.run, so work on a copy
+    if self_tests:
+        settings = copy.deepcopy(settings)
     front_end = FrontEnd(settings)
     windows = []
-    for sample in samples:
+    for n, sample in enumerate(samples):
+        for test in self_tests:
+            if n == test.end:
+                settings.run = 0
+            if n == test.rerun:
+                settings.run = 1
+        running = [test for test in self_tests if test.first <= n < test.end]
+        if running:
+            front_end.skip(n == running[0].first)
+            continue
         window = front_end.step(sample)
         if window is not None:
             windows.append(window)
@@ -374,14 +407,15 @@ class Result:
     sent: list
     low_energy: int
     dropped: int
+    flushed: int = 0
 
     @property
     def words(self):
         return [event.word for event in self.sent]
 
 
-def run(settings, pages, samples):
-    windows = build_windows(settings, samples)
+def run(settings, pages, samples, self_tests=()):
+    windows = build_windows(settings, samples, self_tests)
     threshold = max(settings.emin, 1)
     events = []
     low_energy = 0
@@ -395,11 +429,23 @@ def run(settings, pages, samples):
         event.arrival = CYCLES_PER_SAMPLE * window.last + ARRIVAL_CYCLES
         events.append(event)
 
-    schedule(events)
+    # a test flushes the events on their way to the queue
+    for event in events:
+        for test in self_tests:
+            if CYCLES_PER_SAMPLE * test.first <= event.arrival < CYCLES_PER_SAMPLE * test.end:
+                event.outcome = "flushed"
+    schedule([event for event in events if event.outcome != "flushed"])
+
+    # The block starts a test only while the sequencer and the formatter are idle, so
+    # the caller must place each test there.
+    for event in events:
+        for test in self_tests:
+            if event.outcome == "sent" and event.take <= CYCLES_PER_SAMPLE * test.first < event.output:
+                raise ValueError(f"self-test at sample {test.first} starts while an event is searched")
 
     sent = []
     for event in events:
-        if event.outcome == "dropped":
+        if event.outcome != "sent":
             continue
         event.normalized = normalize(event.window.channel_energies, event.energy)
         event.start = centroid(event.normalized)
@@ -409,8 +455,9 @@ def run(settings, pages, samples):
                                 event.time, event.score,
                                 pages[CALIBRATION_PAGE][event.crystal] & 0xFFFFFFFF)
         sent.append(event)
-    dropped = len(events) - len(sent)
-    return Result(windows, events, sent, low_energy, dropped)
+    dropped = sum(1 for event in events if event.outcome == "dropped")
+    flushed = sum(1 for event in events if event.outcome == "flushed")
+    return Result(windows, events, sent, low_energy, dropped, flushed)
 
 
 def run_case(directory):

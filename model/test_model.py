@@ -159,6 +159,66 @@ def test_event_time():
     assert [event.time for event in result.events] == [16 * 3 - 2, 16 * 7 - 6]
 
 
+# Event time across self-tests
+
+def self_test_samples():
+    """A pulse on channel 0 every 300 samples from sample 100, on a zero pedestal."""
+    samples = [[0] * 16 for _ in range(3000)]
+    for first in range(100, 3000, 300):
+        for j, x in enumerate((400, 300, 200, 100)):
+            samples[first + j][0] = x
+    return samples
+
+
+# The first test abandons the window of the pulse at 700 and ignores those at 1000 and
+# 1300; the second ignores those at 1900 and 2200.
+SELF_TESTS = [model.SelfTest(702, 1500, rerun=1550), model.SelfTest(1801, 2300, rerun=2400)]
+
+
+def check_self_test_times(result):
+    firsts = [100, 400, 1600, 2500, 2800]
+    assert [window.first for window in result.windows] == firsts
+    assert [event.time for event in result.sent] == [16 * n for n in firsts]
+    assert result.flushed == 0
+
+
+def test_self_test_times(monkeypatch):
+    settings = model.Settings(run=1, window=4)
+    pages = [[0] * 256 for _ in range(21)]
+    result = model.run(settings, pages, self_test_samples(), SELF_TESTS)
+    check_self_test_times(result)
+    assert settings.run == 1
+
+    # each window keeps the time that it has in a run without the tests
+    alone = {event.window.first: event.time for event in model.run(settings, pages, self_test_samples()).sent}
+    assert [event.time for event in result.sent] == [alone[event.window.first] for event in result.sent]
+
+    # a count held during each test, as before, gives late times
+    class HeldCount(model.FrontEnd):
+        def skip(self, first_of_test):
+            super().skip(first_of_test)
+            self.count -= 1
+
+    monkeypatch.setattr(model, "FrontEnd", HeldCount)
+    must_fail(check_self_test_times, model.run(settings, pages, self_test_samples(), SELF_TESTS))
+
+
+def test_self_test_flush():
+    settings = model.Settings(run=1, window=4)
+    pages = [[0] * 256 for _ in range(21)]
+
+    # the window of the pulse at 400 closes at 403 and reaches the queue at cycle 820
+    result = model.run(settings, pages, self_test_samples(), [model.SelfTest(405, 500)])
+    assert [event.outcome for event in result.events] == ["sent", "flushed"]
+    assert result.flushed == 1
+    assert [event.window.first for event in result.sent] == [100]
+    must_fail(check_self_test_times, result)
+
+    # a test must not start while an event is searched
+    with pytest.raises(ValueError):
+        model.run(settings, pages, self_test_samples(), [model.SelfTest(415, 500)])
+
+
 # Search by hand
 
 def landscape_pages(log_terms):

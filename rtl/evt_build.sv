@@ -1,6 +1,7 @@
 // Event builder
 module evt_build (
   input  logic         clk,
+  input  logic         sample_clk,
   input  logic         rst_n,
   input  logic         test_enable,
 
@@ -106,12 +107,23 @@ module evt_build (
   end
 
   // count samples and note the window start
+  // The count runs on the free clock and counts every valid sample, so event
+  // times stay on the module's time base across a self-test.
+  logic sample_seen;
   logic sample_count_clk;
   logic open_count_clk;
 
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_seen <= 1'b0;
+    end else begin
+      sample_seen <= smp_valid;
+    end
+  end
+
   clk_gate u_sample_count_gate (
-    .clk         (clk),
-    .enable      (sample_taken),
+    .clk         (sample_clk),
+    .enable      (sample_seen),
     .test_enable (test_enable),
     .gclk        (sample_count_clk)
   );

@@ -163,6 +163,7 @@ module irkutskel_dpp #(
 
   evt_build u_evt_build (
     .clk              (datapath_clk),
+    .sample_clk       (clk),
     .rst_n            (core_rst_n),
     .test_enable      (scan_en),
     .smp_valid        (smp_valid),
