@@ -9,7 +9,9 @@ the closure changes (the outline at 62%, power over the full-rate window and
 the TDO enable) added DR-27 to DR-30. DR-31 was found by the four-state
 simulation of the workload. DR-32 to DR-37 close the weaknesses that the
 testbench listed of its own at release 1.1. DR-38 is the clock gating of
-release 1.3, and DR-39 to DR-50 come from the review of its plan. Each row gives the
+release 1.3, and DR-39 to DR-50 come from the review of its plan. DR-51 to
+DR-62 come from the review of the plan of release 1.4: the sample count on
+the free clock, the spare cells and the metal-only ECO. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -433,3 +435,104 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - low
      - None needed: the sequencer stops elaboration for any other count.
      - elaboration of ``pos_seq``
+   * - DR-51
+     - The spares' reach of 250 um was derived from a ``nand2_1`` falling, but
+       an ``o21ai_1`` rising costs 10.6 ps per fF and reaches only 160 um in
+       the same 0.33 ns, and rises in 0.83 ns at 250 um.
+     - medium
+     - The reach is given by kind; a fix that drives a longer wire from a
+       weak kind puts the group's ``buf_2`` behind it, and the ECO's own long
+       wire runs through spare buffers in segments of at most 700 um.
+     - the ECO stage's log of the spares it takes; sign-off's slew items on
+       the released layout
+   * - DR-52
+     - A grid point moved off a macro landed on the two rows beside the halo,
+       where the read capture registers stand at the SRAM pins with about
+       0.8 ns left for wire and clock.
+     - medium
+     - Groups keep off those two rows as well as the macros and halos.
+     - the base layout's flow gate and sign-off, read paths included
+   * - DR-53
+     - The outline was sized without the spares: at the area of ``g1`` the
+       base would have read 62.56%, over the utilization bound.
+     - medium
+     - The outline is sized from 3,846,000 um2 with the spares (520 rows of
+       6,586 sites), and the pin table is written again.
+     - the own utilization check on the base and on release 1.4
+   * - DR-54
+     - The gate's new clock net was chosen at the slow corner alone, with no
+       bound on how far it may miss the old arrival, and without the new
+       stub's load.
+     - medium
+     - The stage takes the net at the slow corner, checks the miss at both
+       corners and stops above 0.15 ns; the final extraction includes the
+       stub, and the own clock check measures the skew with the moved
+       registers.
+     - the ECO stage's log; the own clock check and sign-off's hold items at
+       the fast corner on release 1.4
+   * - DR-55
+     - Nothing showed that the rebuilt base is the base of the ECO, or that
+       the ECO kept the base layers.
+     - medium
+     - The make of the base fails when its final DEF differs from the
+       recorded checksum of ``g3``; sign-off's frozen check holds the final
+       layout to the base's cells, places, fill, pins and outline and names
+       the changed layers.
+     - the base rebuild in the release's sign-off run; sign-off's frozen
+       items
+   * - DR-56
+     - A rerouted ECO wire of up to 700 um that reaches a spare's input on a
+       lower layer first can break the antenna rule, and a diode is a
+       base-layer cell.
+     - medium
+     - The stage fails on any antenna fault of the final layout.
+     - the ECO stage's antenna check; sign-off's antenna items
+   * - DR-57
+     - The plan named neither the proof of synthesis against the RTL, nor
+       what becomes of the old enable's driver, nor the new test patterns and
+       hand-off views.
+     - medium
+     - The ECO section names the two equivalence steps, the old register's
+       remaining loads, the capture-mode change for the chip's patterns and
+       the views written again.
+     - make equiv on release 1.4; make handoff
+   * - DR-58
+     - The interface row said event times after a test are those of a run
+       without one, while baselines stop and ``CTRL.run`` is cleared, so only
+       the count is kept.
+     - low
+     - The row now says that ``count(n0)`` is the number of valid samples
+       since ``rst_n``, with or without a test.
+     - ``mbist_time`` (times from the bench's own count after self-tests at
+       both sample phases, in and out of a window, and across ``rst_n``);
+       the unit bench ``event_time`` across a wrap
+   * - DR-59
+     - Which samples at the start and end of a test still update the
+       baselines is not given cycle by cycle.
+     - low
+     - None needed for this change: the front ends keep the datapath gate's
+       timing of release 1.3, two cycles after the start, which the change
+       leaves as it was.
+     - ``mbist_traffic`` and ``mbist_sweep``, unchanged
+   * - DR-60
+     - Several sentences had gone stale: the builder gates all under the
+       datapath gate, the spares driving no timed path, the flip-flop count,
+       the rows' spacing at the ends.
+     - low
+     - Each is corrected in the specification.
+     - none needed
+   * - DR-61
+     - The groups hold only low ties, so a fix that needs a constant 1 uses
+       an inverter.
+     - low
+     - None: the flip-flop's reset takes a ``tiehi`` of its own, which a fix
+       can share, and each group has two inverters.
+     - none needed
+   * - DR-62
+     - The interface's ADC paragraph said samples update the baselines while
+       ``rst_n`` is asserted, against the rule that ``adc_valid`` is ignored
+       until release and the baselines reset to 0.
+     - low
+     - The paragraph now says that ``adc_valid`` is ignored in reset.
+     - ``resets`` and ``reset_lengths``, unchanged
+

@@ -42,8 +42,9 @@ most one of any two consecutive ``clk`` cycles.
 
 ADC bus
    ``adc_data`` is sampled on the rising edge of ``clk`` at which ``adc_valid``
-   is high. Samples are 12-bit ADC codes. While ``rst_n`` is asserted, or while
-   ``CTRL.run`` is 0, samples still update the baselines but open no window.
+   is high. Samples are 12-bit ADC codes. While ``CTRL.run`` is 0, samples
+   still update the baselines but open no window. While ``rst_n`` is asserted
+   ``adc_valid`` is ignored.
 
 Event bus
    ``evt_valid`` is high for exactly one cycle with each event word, and
@@ -152,11 +153,12 @@ or formatted                                 formatter are idle
 event finished while MBIST runs              dropped and counted in ``MBIST_DROPS``
 events in the queue when MBIST starts        flushed and counted in ``MBIST_DROPS``
 window open when MBIST starts                the window is abandoned; no event
-samples while MBIST runs                     ignored; the front ends, baselines and
-                                             the sample count behind the event time
-                                             stop until the test ends, so event
-                                             times after a test run late by its
-                                             length until the next ``rst_n``
+samples while MBIST runs                     ignored, and the front ends and
+                                             baselines stop until the test ends; the
+                                             sample count behind the event time
+                                             counts them, so ``count(n0)`` is the
+                                             number of valid samples since
+                                             ``rst_n`` with or without a test
 register write and event on one counter      the clear wins; the event is not counted
 in one cycle
 ============================================ ==========================================

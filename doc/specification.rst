@@ -153,8 +153,11 @@ Trigger and window
    lowest-numbered channel that triggered on ``n0``.
 
 Time
-   A 20-bit counter counts valid samples from reset, so the first sample after
-   reset has count 0. The event time is ``t = (16 * count(n0) - f) mod 2**24``.
+   A 20-bit counter counts every valid sample from the release of ``rst_n``,
+   whether or not a self-test runs, so the first sample after reset has count
+   0 and a self-test leaves the module's time base where it would have been
+   without one. Samples during a test are counted but open no window. The
+   event time is ``t = (16 * count(n0) - f) mod 2**24``.
    ``WINDOW`` is taken when a window opens. Clearing ``CTRL.run`` ends no open
    window.
 
@@ -400,7 +403,7 @@ six-operation pass on a checkerboard, on two groups of macros in turn: bins 0
 and 1 with the 256x32, then bins 2 and 3. That is ``2 x 16 x 256 = 8,192``
 ``clk`` cycles plus a few cycles of guard, within the 10,000 allowed. The
 clocks of the front ends, the event builder and the engines are gated off
-while it runs. Running all 21 macros at once would make MBIST the power peak,
+while it runs, all but the sample count's. Running all 21 macros at once would make MBIST the power peak,
 so it runs in groups.
 
 The March elements on the solid background, with ``p`` the background bit::
@@ -497,31 +500,33 @@ edge carries supply taps only.
 
 Die size
    The outline is fixed from the measured area of the clock-gated design,
-   3,818,000 um2 of cells and macros. Its first layout ``g1``, on release
-   1.1's outline, held 3,828,899 um2 at 60.69%, with a repair on the global
-   routes that resized every cell together; the repair on failing paths alone
-   changes about 26,000 cells fewer. At 62% utilization the core needs
-   3,818,000 / 0.62 = 6,158,065 um2. The die is 1.6 times as wide as tall, and
-   its margins around the core are 21 sites (10.08 um) on the west and east
-   sides and 3 rows (11.34 um) on the south and north. That gives a die about
-   1979.44 um high, which is rounded to whole rows and sites as follows.
+   3,818,000 um2 of cells and macros, and the spare cells, about 28,000 um2
+   (see Spare cells): 3,846,000 um2 in all. The first layout of the gated
+   design, ``g1``, on release 1.1's outline, held 3,828,899 um2 at 60.69%, with
+   a repair on the global routes that resized every cell together; the repair
+   on failing paths alone changes about 26,000 cells fewer. At 62% utilization
+   the core needs 3,846,000 / 0.62 = 6,203,226 um2. The die is 1.6 times as
+   wide as tall, and its margins around the core are 21 sites (10.08 um) on
+   the west and east sides and 3 rows (11.34 um) on the south and north. That
+   gives a die about 1986.66 um high, which is rounded to whole rows and sites
+   as follows.
 
    ============================= ============== ===============================================
    Quantity                      Value          Derivation
    ============================= ============== ===============================================
-   rows                          518            (1979.44 - 2 x 11.34) / 3.78 = 517.66, rounded up
-   core height                   1958.04 um     518 x 3.78
-   die height                    1980.72 um     1958.04 + 2 x 11.34
-   sites per row                 6,560          (1.6 x 1980.72 - 2 x 10.08) / 0.48
-   core width                    3148.80 um     6,560 x 0.48
-   die width                     3168.96 um     3148.80 + 2 x 10.08
-   die area                      6,276,825 um2  under the goal of 6,625,000 um2
-   utilization at sized area     61.93%         3,818,000 / (3148.80 x 1958.04)
+   rows                          520            (1986.66 - 2 x 11.34) / 3.78 = 519.57, rounded up
+   core height                   1965.60 um     520 x 3.78
+   die height                    1988.28 um     1965.60 + 2 x 11.34
+   sites per row                 6,586          (1.6 x 1988.28 - 2 x 10.08) / 0.48, rounded up
+   core width                    3161.28 um     6,586 x 0.48
+   die width                     3181.44 um     3161.28 + 2 x 10.08
+   die area                      6,325,594 um2  under the goal of 6,625,000 um2
+   utilization at sized area     61.89%         3,846,000 / (3161.28 x 1965.60)
    ============================= ============== ===============================================
 
    The rows are rounded up, so that the sized area lands at or just under 62%.
-   The routed layout of release 1.3 holds the utilization that the README
-   gives, by the project's own check, which fails a layout outside 61.5% to
+   The base layout ``g3`` and release 1.4 hold the utilization that the
+   README gives, by the project's own check, which fails a layout outside 61.5% to
    62.5%; decap and fill cells do not count. Release 1.1 (layout ``b5``) had
    a die of 3205.44 x 2003.40 um, sized from 3,905,000 um2 before the clock
    gating removed the feedback multiplexers.
@@ -535,23 +540,23 @@ Regions
    ============ ====================== ========== ====================================================
    west         10.08 to 760.08        750        ``adc_rx``, the channel front ends and the
                                                   settings
-   macro field  760.08 to 3002.88      2242.80    the 21 macros in four bands, the engines, the spines
-   east         3002.88 to 3158.88     156.00     what remains, between the field and the event pins
+   macro field  760.08 to 3021.36      2261.28    the 21 macros in four bands, the engines, the spines
+   east         3021.36 to 3171.36     150.00     what remains, between the field and the event pins
    ============ ====================== ========== ====================================================
 
    The flow keeps at least 150 um for the east region (``EAST_REGION``), which
-   ends the field at 3008.88 um on this core. It then moves the field's east
+   ends the field at 3021.36 um on this core. It then moves the field's east
    edge west of any TopMetal1 strap that its edge and halo would stand under,
    with 2 um to spare: there the via cuts of the macro grid and of the core
    grid met and broke the kit's cut rules (19 router violations on layout
-   ``b3``, 2 on ``b2``). Here the strap at 3009.88 um moves the edge to
-   3009.88 - 5 - 2 = 3002.88 um.
+   ``b3``, 2 on ``b2``). On this core the nearest straps stand at 3009.88 and
+   3047.68 um, clear of the edge and its halo, so the edge stays.
 
 Macro columns and spines
    The field holds three columns of macros with two north-south spines between
    them. The 256x64 is 784.48 x 118.78 um, the 256x16 is 236.8 x 118.78 um and
    the 256x32 is 416.64 x 118.78 um. Each spine takes half of what the macros
-   leave of the field, (2242.80 - 2 x 784.48 - 236.8) / 2 = 218.52 um. The spines
+   leave of the field, (2261.28 - 2 x 784.48 - 236.8) / 2 = 227.76 um. The spines
    let wires and cells cross the field from north to south, because a macro
    blocks Metal1 to Metal4 and only Metal5 crosses it.
 
@@ -559,14 +564,14 @@ Macro columns and spines
    Column     x (um)                 Contents
    ========== ====================== ==========================================================
    A          760.08 to 1544.56      a 256x64 in both rows of every band
-   spine 1    1544.56 to 1763.08     cells and north-south wires
-   B          1763.08 to 2547.56     a 256x64 in both rows of every band
-   spine 2    2547.56 to 2766.08     cells and north-south wires
-   C          2766.08 to 3002.88     the bin's 256x16 in the upper row of every band
+   spine 1    1544.56 to 1772.32     cells and north-south wires
+   B          1772.32 to 2556.80     a 256x64 in both rows of every band
+   spine 2    2556.80 to 2784.56     cells and north-south wires
+   C          2784.56 to 3021.36     the bin's 256x16 in the upper row of every band
    ========== ====================== ==========================================================
 
    The 256x32 closes the lower row of bin 2 at the east end of the field
-   (x 2586.24 to 3002.88 um), near the middle of the east edge, where the
+   (x 2604.72 to 3021.36 um), near the middle of the east edge, where the
    formatter sends the event word out.
 
 Bin bands
@@ -584,20 +589,20 @@ Bin bands
    layouts carry Metal2 to within 0.025 um of their edges, so two macros must
    never touch, and the floorplan check requires at least 1 um between them.
    The channel takes the rest of the core height,
-   (1958.04 - 8 x 118.78 - 3 x 2.0) / 4 = 250.45 um, rounded down to the
-   0.42 um pitch of the horizontal tracks, which gives 250.32 um. The band
-   pitch is 2 x 118.78 + 250.32 + 2.0 = 489.88 um.
+   (1965.60 - 8 x 118.78 - 3 x 2.0) / 4 = 252.34 um, rounded down to the
+   0.42 um pitch of the horizontal tracks, which gives 252.00 um. The band
+   pitch is 2 x 118.78 + 252.00 + 2.0 = 491.56 um.
 
    ===== ==================== ==================== ====================
    Bin   Lower row y (um)     Channel y (um)       Upper row y (um)
    ===== ==================== ==================== ====================
-   0     11.34 to 130.12      130.12 to 380.44     380.44 to 499.22
-   1     501.22 to 620.00     620.00 to 870.32     870.32 to 989.10
-   2     991.10 to 1109.88    1109.88 to 1360.20   1360.20 to 1478.98
-   3     1480.98 to 1599.76   1599.76 to 1850.08   1850.08 to 1968.86
+   0     11.34 to 130.12      130.12 to 382.12     382.12 to 500.90
+   1     502.90 to 621.68     621.68 to 873.68     873.68 to 992.46
+   2     994.46 to 1113.24    1113.24 to 1365.24   1365.24 to 1484.02
+   3     1486.02 to 1604.80   1604.80 to 1856.80   1856.80 to 1975.58
    ===== ==================== ==================== ====================
 
-   Bin 3's upper row ends 0.52 um below the core's north edge.
+   Bin 3's upper row ends 1.36 um below the core's north edge.
 
 Control units
    The search sequencer, the MBIST controller and the TAP are not fenced.
@@ -820,7 +825,8 @@ Clock gating
    tail coefficients    16    256   cycle before a product is read                        55.3%       ``datapath_clk``
    tails                16    384   tail step or close stage                              55.3%       ``datapath_clk``
    close-time registers 32    1,088 close stages 0 and 1                                  2.7%        ``datapath_clk``
-   event builder        12    740   the builder's stage strobes                           1.8 to 50%  ``datapath_clk``
+   event builder        11    720   the builder's stage strobes                           1.8 to 50%  ``datapath_clk``
+   sample count         1     20    valid sample, self-test or not                        50.0%       ``clk``
    event queue          4     728   push into the entry, or a take                        0.7 to 1.9% ``datapath_clk``
    settings words       63    884   register write of the word                            0           ``clk``
    ``EMIN``             1     22    register write                                        0           ``clk``
@@ -831,8 +837,13 @@ Clock gating
    ==================== ===== ===== ===================================================== =========== ================
 
    The open share is the share of ``clk`` cycles of the full-rate window in
-   which the enable is high, counted in the workload run. In all, 225 gates
-   clock 10,317 of the 13,101 flip-flops.
+   which the enable is high, counted in the workload run of release 1.3, when
+   the event builder's range still took in the sample count. In all, 225 gates
+   clock 10,317 of the 13,103 flip-flops of the logic, ``sample_seen``
+   included. The sample count's gate
+   stands on ``clk`` from release 1.4 on, with the register that takes each
+   valid sample for it, so that the count goes on while the datapath gate is
+   closed.
 
    The depth-bin tables keep the free clock. Their clock also clocks their
    SRAMs, which hang on a branch of their own that leads the registers (see
@@ -854,7 +865,8 @@ Clock gating
    both corners, and no gate is left without it.
 
    The front-end and builder gates nest under ``u_datapath_gate``, which
-   clocks only the west region. While it is closed the clock at an inner gate
+   clocks only the west region, except the sample count's gate, which stands
+   on ``clk``. While it is closed the clock at an inner gate
    stays low, so the inner latch follows its enable and holds no stale value
    when the datapath gate opens again. The engines' gates stand on ``clk``,
    because no search runs while the self-test stops the datapath. Every gate
@@ -866,7 +878,8 @@ Clock gating
    func     open on their functional enables
    shift    open in every cycle through the test enable, so every chain shifts
    capture  the functional enables, which the scan flip-flops set
-   bist     the datapath gate closed, so the front ends and builder stop; the
+   bist     the datapath gate closed, so the front ends and builder stop but
+            the sample count goes on; the
             engines' gates stay closed, since no search runs; the formatter's
             self-test registers open while the test runs
    tap      as func
@@ -920,3 +933,214 @@ Decoupling capacitance
    cells that do not switch nor the grid's refill during the edge, so it
    overstates the droop, but no dynamic drop analysis is available to show by
    how much. The shortfall is listed in the README.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a fix found after the base
+layers are made can go into the metal layers alone. A spare takes over a cell
+of the fix, keeps its place, and is wired to the fix's nets on Metal1 to
+Metal5.
+
+Kinds
+   Every group holds the same 14 cells and the tie cells for their inputs.
+
+   ======================= ===== ================================================
+   Cell                    Count Use in a fix
+   ======================= ===== ================================================
+   ``sg13g2_inv_1``        2     inversion, a polarity fix
+   ``sg13g2_nand2_1``      2     a missing term of a condition
+   ``sg13g2_nor2_1``       2     the same, in the other polarity
+   ``sg13g2_a21oi_1``      1     an added term with an enable
+   ``sg13g2_o21ai_1``      1     the same, in the other polarity
+   ``sg13g2_mux2_1``       1     a choice between two sources
+   ``sg13g2_xor2_1``       1     a compare or an increment bit
+   ``sg13g2_buf_2``        1     a long wire, or a load taken off a net
+   ``sg13g2_dlygate4sd3_1`` 1    hold delay
+   ``sg13g2_slgcp_1``      1     a clock gate
+   ``sg13g2_sdfrbpq_1``    1     a register, with reset and scan
+   ``sg13g2_tielo``        4     the tied inputs, at most 8 a cell
+   ``sg13g2_tiehi``        1     the flip-flop's reset
+   ======================= ===== ================================================
+
+Spacing
+   An ECO net runs from a spare to the cells of the fix, so its length is the
+   distance from the changed logic to the nearest group. The weakest spare
+   driver is a ``nand2_1`` falling at the slow corner: its delay grows by
+   6.8 ps per fF (0.174 ns input slew), and a signal wire holds 0.194 fF/um
+   there (the platform's 0.173 fF/um average times 1.12), so every um of ECO
+   wire costs 1.3 ps. A fix may spend a third of a nanosecond (5% of the
+   period) on such a wire, which gives 250 um. The net then holds about
+   53 fF with its pins and falls in about 0.50 ns, well within the 1.0 ns that
+   the routed repair keeps. The and-or gates and the ``nor2_1`` rise slower
+   (9.1 ps per fF, 10.6 for ``o21ai_1``), and reach 185 um and 160 um in the
+   same budget, so a fix that drives a longer wire from one of them puts the
+   group's ``buf_2`` behind it. The reach is a half perimeter; a route that
+   detours takes the difference out of the fix's slack, which the flow's gate
+   and sign-off then time.
+
+   Every logic cell must therefore have a group within 250 um (half
+   perimeter). The groups stand on a grid whose columns are 250 um apart, from
+   125 um east of the core's west edge, and whose rows run along the middle of
+   every engine channel and of every stack of macros: nine rows about 245 um
+   apart, and 185 um at the two ends. Within a column, the farthest cell is
+   125 um from a column and about 122 um from a row. A grid point that falls
+   on a macro, its halo or the two rows beside the halo, where the read
+   capture registers stand at the SRAM pins, moves north or south to the
+   nearest free rows. That puts more groups along the channels. That gives
+   117 groups:
+
+   ================== ====== ==================================================
+   Region             Groups Units served
+   ================== ====== ==================================================
+   west               27     ``adc_rx``, the front ends, the settings
+   macro field        81     engines, tables, sequencer, bridge, MBIST, the
+                             event builder's east part and the formatter
+   east               9      formatter and event output
+   ================== ====== ==================================================
+
+   The own spare check reads the routed DEF and fails when a logic cell
+   stands more than 250 um from the nearest group, or when a group lacks a
+   kind.
+
+Area
+   A group holds 246.8 um2 (65.3 um of row), and the 117 groups 28,871 um2,
+   0.46% of the core. The outline is sized with them (see Die size), so the
+   utilization stays near 62%.
+
+Ties and repair
+   Each spare's inputs are tied low, at most eight to a ``sg13g2_tielo``, the
+   kit's fanout limit. The gates, the tie cells and the tie nets are marked
+   dont_touch, so no repair sizes, removes or buffers them and the tie
+   sharing of placement leaves them alone. The flip-flops are not marked,
+   because the tree builder stops on a dont_touch sink (ODB-0370). Their only
+   timed path is the scan path to the next flip-flop of the chain, which the
+   hold repair of the shift mode treats like any other. A tied gate's output
+   floats and switches never.
+
+Clock, reset and scan
+   Each spare flip-flop is clocked by ``clk`` and is a sink of its free
+   register tree, so that it is balanced like every register. Its reset pin
+   is tied high by a ``sg13g2_tiehi`` of its own, and a fix joins it to a
+   nearby net of the core reset. On the core reset the 117 flip-flops had
+   lengthened its tree so far that the reset paths of the TAP mode missed by
+   1.4 ns at global route, and the repair that followed resized 13,000 cells
+   (a trial of layout ``g3``). The enable takes ``scan_en``, and scan stitching
+   puts each spare flip-flop into a chain by place, like any flip-flop of
+   ``clk``. Its D input is tied low, so it captures 0 in the capture mode and
+   shifts like any other bit. A fix that uses it for a register of ``clk``
+   changes only its D, Q and reset wiring, and the chains keep their order and
+   length.
+
+Power
+   No spare switches except the flip-flops' clocks. The 117 flip-flops load
+   the free tree like 117 ungated registers, and the README gives their share
+   of the base's sign-off power.
+
+Metal-only ECO
+--------------
+
+The spares allow a change that keeps the base layers: the same cells in the
+same places, the same pins and outline, with only wires and vias on Metal1
+to Metal5 changed. Release 1.4 is such a change of its base layout ``g3``.
+
+Base
+   The base is built from the RTL of release 1.3 and the flow with the spare
+   cells, both as they stand at the base commit that the README names. The
+   build takes that commit from the repository's history, so later changes of
+   the flow do not move the ECO's start.
+
+Change
+   The sample count moves to the free clock, with a new register
+   ``sample_seen`` that takes each valid sample for it (see Event builder and
+   Clock gating). In the base netlist that is one register added, two pins of
+   the count's gate moved, and buffers for the long wire:
+
+   ============================================ ======= ==============================================
+   Cell                                         Pin     Base net, then ECO net
+   ============================================ ======= ==============================================
+   spare flip-flop nearest the gate             D       its tie net, then the valid-sample net or the
+                                                        last spare buffer's output
+   spare flip-flop                              Q       its scan net, which also feeds the gate
+   spare flip-flop                              RESET_B its tie net, then a net of the core reset
+   ``u_evt_build.u_sample_count_gate.u_cell``   GATE    the ``sample_taken`` net, then the spare's Q
+   ``u_evt_build.u_sample_count_gate.u_cell``   CLK     its ``datapath_clk`` leaf, then a ``clk`` net
+   spare ``buf_2`` cells, where needed          A, X    their tie nets, then the chain from the
+                                                        valid-sample net to the spare's D
+   ============================================ ======= ==============================================
+
+   The spare's reset pin leaves its tie net for the net of the core reset
+   tree nearest to it with room under the fanout limit (the tree of the old
+   ``sample_taken`` register's reset, through its buffers).
+
+   The ECO stage finds the spares by query. The flip-flop is the spare nearest
+   the gate's ``GATE`` pin, so that the gate's enable wire is short. The
+   valid-sample net is the output of ``u_adc_rx``'s ``smp_valid`` register and
+   any net behind its buffers, never behind an inverter, with room under the
+   fanout limit of 8. Where its nearest pin lies farther from the flip-flop
+   than a spare's reach (250 um), a spare ``buf_2`` beside that pin drives the
+   wire, and further spare buffers carry it on, each segment within 700 um, so
+   that no net of the change falls slower than about 0.6 ns at the slow
+   corner. The path has a whole cycle, so the wire costs no slack that
+   matters. The flip-flop's clock and reset are already those of
+   ``sample_seen``, and its scan place stays.
+
+Layers
+   Metal1 to Metal5 and Via1 to Via4 may change. Activ, GatPoly, the contacts,
+   TopVia1, TopMetal1 and above, the pins and the outline stay, and so does
+   every cell's place and orientation.
+
+Routing
+   The nets whose pins change lose their wires: the valid-sample net, the
+   spares' tie nets, the spare flip-flop's Q net, the new nets of the buffer
+   chain, the ``sample_taken`` net, and the gate's old and new clock nets.
+   They are routed again with every other wire held: in a scratch copy of the
+   base DEF every other net becomes a special net whose wires stand as fixed
+   rectangles and vias, and the router routes the changed nets alone. Their
+   new wiring is then copied into the base DEF, where every other net keeps
+   its own. A marker of the router that pairs a changed net with a held one
+   adds the held net to the changed ones, and the round is repeated, at most
+   three times. A fix of hold or slew would use a spare buffer or delay cell
+   of a nearby group in the same way.
+
+Clock arrival
+   The gate's clock pin must see about the arrival that it had on its
+   ``datapath_clk`` leaf, so that its 20 registers keep their place in the
+   skew window and hold stays closed. The gate stands above its own tree, so
+   that arrival lies a level or two above the registers' leaves. The stage
+   reads it on the base's extraction at both corners and takes the net of the
+   free ``clk`` tree whose nearest pin sees the clock closest to it at the
+   slow corner, among the nets within 300 um of the gate with room under the
+   fanout limit, leaving out the SRAMs' branch. It stops when the best net
+   misses the old arrival by more than 0.15 ns at either corner, half the
+   skew limit, since the 20 registers then could leave the skew window. The
+   new stub loads that net a little (up to 58 fF over 300 um), which the
+   final extraction includes. The flow's gate and sign-off then time the
+   paths that cross the two branches, from the count to the window-start
+   register (``open_count``) and from ``sample_seen`` to the gate, at both
+   corners in every mode, and the own clock check measures the skew with the
+   moved registers in it.
+
+Checks
+   The stage fails when the router leaves a marker on a changed net after its
+   third round, when a wire is open or left dangling, or when an antenna rule
+   is broken, because a diode is a base-layer cell and cannot be added. It
+   also fails when the rebuilt base's final DEF differs from the recorded
+   checksum of ``g3``. Sign-off's frozen check then compares the final layout
+   with the base: the same cells in the same places, fill included, the same
+   pins and outline, and which layers changed.
+
+   The old ``sample_taken`` register keeps its other loads, so nothing is
+   left undriven or unread except the spares' tie cells that lose their
+   last load. In the capture mode the spare now captures the valid-sample
+   input and the 20 count registers take the free clock, so the chip's test
+   patterns must be generated again from the final netlist. The hand-off's
+   netlist, SPEF and timing views are written again from the final layout;
+   its LEF does not change.
+
+Equivalence
+   The ECO netlist is written from the final DEF and proved equal to the
+   synthesis of the new RTL, which is proved equal to the RTL, the same two
+   steps as for a layout of the whole flow. The spare flip-flop keeps its instance name, so
+   ``sample_seen`` is matched to it as a renamed register, and the other
+   spares drive no compared point.
