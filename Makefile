@@ -1,7 +1,10 @@
 # Irkutskel-DPP block flow
 
 DESIGN_TOP := irkutskel_dpp
-BUILD_DIR ?= build/flow
+# The layout comes from the metal-only ECO on the base layout (eco), or from
+# the whole flow on the present RTL (full)
+FLOW_VARIANT ?= eco
+BUILD_DIR ?= $(if $(filter full,$(FLOW_VARIANT)),build/full,build/flow)
 THREADS ?= 4
 ENGINES ?= 4
 
@@ -258,11 +261,15 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_route.log flow/detailed_route.tcl
 
 # Timing repair and clock skew on the routed layout, fill, final DEF and netlist
+ifeq ($(FLOW_VARIANT),full)
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.def $(SDC_FILES) flow/setup.tcl $(PNR_HOOKS) flow/eco.tcl $(KIT_VIEWS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_RECOVER) $(ROUTE_TIME_LIMIT) $(SKEW_ECO_TARGET) $(CLOCK_SLEW_ECO_NS))
 
 $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_2_eco.log flow/eco.tcl
+else
+include flow/eco.mk
+endif
 
 route: $(BUILD_DIR)/6_2_eco.odb
 
@@ -285,9 +292,12 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_2_eco.odb flow/picture.tcl
 
 final-picture: $(BUILD_DIR)/final.png
 
-# Constraints and taps on the placed layout
-early: $(BUILD_DIR)/4_place.odb
-	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/early
+# Constraints and taps on the placed layout, which in the ECO variant is the
+# base's
+PLACED_DIR = $(if $(filter full,$(FLOW_VARIANT)),$(BUILD_DIR),$(ECO_BASE_DIR))
+PLACED_STAGE = $(if $(filter full,$(FLOW_VARIANT)),$(BUILD_DIR)/4_place.odb,base)
+early: $(PLACED_STAGE)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DIR)/4_place.def --out $(BUILD_DIR)/early
 
 # Picture of the placed layout
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
@@ -301,9 +311,9 @@ DROP_STAGE ?= 4_place
 drop-estimate: $(BUILD_DIR)/$(DROP_STAGE).odb
 	DROP_STAGE=$(DROP_STAGE) $(PNR_RUN) -log $(BUILD_DIR)/drop_estimate.log flow/drop_estimate.tcl
 
-check-floorplan: $(BUILD_DIR)/4_place.odb
-	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
-	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+check-floorplan: $(PLACED_STAGE)
+	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/4_place.def \
+	  --floorplan $(PLACED_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
 
 # Gate on the routed layout: timing at both corners on extracted wires,
 # constraints, macros, supplies, routes and router DRC against signoff/pending
@@ -329,6 +339,7 @@ own-checks: $(BUILD_DIR)/reports/route_checks.txt
 	python3 scripts/check_clocks.py $(BUILD_DIR)/reports/final_clock_arrivals.tsv \
 	  --figures $(BUILD_DIR)/reports/clock_figures.txt || status=1; \
 	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out $(BUILD_DIR)/scan_chains.json || status=1; \
+	python3 scripts/check_spares.py --def $(BUILD_DIR)/route/final.def --lef $(LAYOUT_LEFS) || status=1; \
 	exit $$status
 
 # Netlist simulations: reset from X, scan shift, MBIST and its power

@@ -16,6 +16,17 @@ synth = "build/flow/synth/irkutskel_dpp.v"
 def = "build/flow/route/final.def"
 gds = "build/flow/route/final.gds"
 
+# Release 1.4 is an ECO of the base layout g3, which make builds from the
+# base commit's history into build/base. The metal-only change left hold and
+# the clock skew open (signoff/pending), so the ECO repairs timing with new
+# cells and keeps every cell of the base in its place; the fill cells are
+# removed for the repair and laid again
+[frozen]
+start = "build/base/src/build/flow/route/final.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+except = ["FILLER_*"]
+reason = "the sample count moves to the free clock on spare cells; the timing repair adds buffers in the fill's sites, so the fill cells are laid again"
+
 # Modes
 [[mode]]
 name = "func"
