@@ -257,7 +257,7 @@ foreach net [$block getNets] {
   }
   if {$sink eq {} || $sink_distance > $reach || ![free_clock $net]} continue
   set slow [arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] slow]
-  set miss [expr {abs($slow + $::env(ECO_CLOCK_BUFFER_NS) - $gate_slow)}]
+  set miss [expr {abs($slow - $::env(ECO_CLOCK_LEAD_NS) - $gate_slow)}]
   lappend candidates [list $miss [$net getName] [um $sink_distance] $slow [loads $net]]
   if {$chosen eq {} || $miss < [lindex $chosen 0]} {
     set chosen [list $miss $net $sink $slow]
@@ -269,68 +269,52 @@ foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
 if {$chosen eq {}} {
   error "eco: no free clk leaf within [um $reach] um of the gate"
 }
-# Try the candidates on estimated wires, each through a spare buffer beside
-# its nearest pin, which keeps the stub's load off the tree and drives the
-# wire to the gate: the count's registers must keep the arrival they had.
-# The pin's arrival alone does not show the stub's delay and slew (layout
-# g3: a net whose pin matched to 0.14 ns moved the registers 0.27 ns).
-set count_pin [get_pins {u_evt_build.sample_count[0]$_DFF_PP0_/CLK}]
-estimate_parasitics -placement
-set count_slow [arrival [get_full_name $count_pin] slow]
-set count_fast [arrival [get_full_name $count_pin] fast]
-set clock_net [odb::dbNet_create $block eco_count_clock]
-$clock_net setSigType CLOCK
-$gate setDoNotTouch 0
-$gate_clock disconnect
-$gate_clock connect $clock_net
-set best {}
-foreach candidate [lrange [lsort -real -index 0 $candidates] 0 15] {
-  set net [$block findNet [lindex $candidate 1]]
-  set tap {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set gap [distance [pin_place $iterm] $gate_place]
-    if {$tap eq {} || $gap < [lindex $tap 0]} {
-      set tap [list $gap $iterm]
+# Take the free net whose nearest pin sees the clock ECO_CLOCK_LEAD_NS after
+# the gate's old arrival, and take the first buffer of the gate's own tree
+# out of the path: the gate then drives that buffer's loads itself, which
+# makes up for the later tap. A trunk that arrives as early as the old clock
+# would be routed again with a new pin and move its whole subtree (eco_c:
+# the count's registers 0.37 ns late), and a tap at the old arrival with
+# its wire left them 0.27 ns late (eco_b).
+set clock_leaf [$block findNet [lindex [lindex [lsort -real -index 0 $candidates] 0] 1]]
+set gate_output [[$gate findITerm GCLK] getNet]
+set first {}
+foreach iterm [$gate_output getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend first [$iterm getInst]
+  }
+}
+if {[llength $first] != 1 || ![string match sg13g2_buf_* [[[lindex $first 0] getMaster] getName]]} {
+  error "eco: the gate's output drives [llength $first] cells, not one buffer"
+}
+set first [lindex $first 0]
+set first_output [[$first findITerm X] getNet]
+set moved_loads {}
+foreach iterm [$first_output getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend moved_loads $iterm
+  }
+}
+if {[llength $moved_loads] > 8} {
+  error "eco: the gate's first buffer drives [llength $moved_loads] loads, over the fanout limit"
+}
+set first_tie {}
+foreach net [$block getNets] {
+  if {[string match spare_*_low_* [$net getName]] && [loads $net] < 8} {
+    set gap [distance [pin_place [lindex [$net getITerms] 0]] [pin_place [$first findITerm A]]]
+    if {$first_tie eq {} || $gap < [lindex $first_tie 0]} {
+      set first_tie [list $gap $net]
     }
   }
-  lassign [nearest_spare buf_2 [pin_place [lindex $tap 1]]] buffer_gap buffer
-  if {$buffer in $buffers} continue
-  set input [$buffer findITerm A]
-  set tie [$input getNet]
-  $buffer setDoNotTouch 0
-  $tie setDoNotTouch 0
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm X] connect $clock_net
-  estimate_parasitics -placement
-  set shift_slow [expr {[arrival [get_full_name $count_pin] slow] - $count_slow}]
-  set shift_fast [expr {[arrival [get_full_name $count_pin] fast] - $count_fast}]
-  set score [expr {max(abs($shift_slow), abs($shift_fast))}]
-  puts [format "eco: from %s through %s the count's registers move %+.4f ns slow, %+.4f ns fast" \
-    [$net getName] [$buffer getName] $shift_slow $shift_fast]
-  if {$best eq {} || $score < [lindex $best 0]} {
-    set best [list $score $net $buffer $shift_slow $shift_fast]
-  }
-  [$buffer findITerm X] disconnect
-  $input disconnect
-  $input connect $tie
-  $tie setDoNotTouch 1
-  $buffer setDoNotTouch 1
 }
-if {$best eq {}} {
-  error "eco: no spare buffer for the gate's clock"
-}
-lassign $best score clock_leaf clock_buffer shift_slow shift_fast
-puts [format "eco: gate clock comes from %s through %s; the count's registers move %+.4f ns slow and %+.4f ns fast on estimated wires" \
-  [$clock_leaf getName] [$clock_buffer getName] $shift_slow $shift_fast]
-if {$score > $::env(ECO_CLOCK_TOLERANCE)} {
-  error "eco: no clk net keeps the count's registers within $::env(ECO_CLOCK_TOLERANCE) ns of their arrival at both corners"
-}
-set clock_tie [[$clock_buffer findITerm A] getNet]
+set first_tie [lindex $first_tie 1]
+puts [format "eco: gate clock moves to %s; its first buffer %s leaves the path, %d loads move to the gate, its input takes %s" \
+  [$clock_leaf getName] [$first getName] [llength $moved_loads] [$first_tie getName]]
+set clock_tie $gate_output
+set clock_net $first_output
 
 # Make the change
-lappend changed $enable_net $datapath_leaf $clock_leaf $clock_tie $clock_net
+lappend changed $enable_net $datapath_leaf $clock_leaf $gate_output $first_output $first_tie
 foreach object [concat $changed [list $spare $gate]] {
   $object setDoNotTouch 0
 }
@@ -353,11 +337,17 @@ $spare_input connect $driven
 [$spare findITerm RESET_B] connect $reset_net
 $gate_enable disconnect
 $gate_enable connect $spare_output
-$clock_buffer setDoNotTouch 0
-[$clock_buffer findITerm A] disconnect
-[$clock_buffer findITerm A] connect $clock_leaf
-[$clock_buffer findITerm X] connect $clock_net
-$clock_buffer setDoNotTouch 1
+$gate_clock disconnect
+$gate_clock connect $clock_leaf
+$first setDoNotTouch 0
+$first_tie setDoNotTouch 0
+foreach iterm $moved_loads {
+  $iterm disconnect
+  $iterm connect $gate_output
+}
+[$first findITerm A] disconnect
+[$first findITerm A] connect $first_tie
+$first_tie setDoNotTouch 1
 $tie_net setDoNotTouch 1
 
 # Take the wires off every net whose pins changed
