@@ -15,17 +15,16 @@ ECO_BASE_DIR ?= $(BASE_BUILD)
 # timing repair (the fallback, while the metal-only change misses hold)
 ECO_LAYERS ?= all
 
-# Reach and tolerance of the gate's new clock net, the reach of a spare and
+# Reach of the gate's new clock net, the reach of a spare and
 # the longest segment of a buffered ECO wire (the specification's Metal-only
 # ECO)
 ECO_CLOCK_REACH ?= 300
-ECO_CLOCK_TOLERANCE ?= 0.1
 # Time by which the tap follows the gate's old clock arrival at slow, which
 # the first buffer of the gate's tree, taken out of the path, makes up
 ECO_CLOCK_LEAD_NS ?= 0.15
 ECO_SPARE_REACH ?= 250
 ECO_SEGMENT_UM ?= 700
-export ECO_BASE_DIR ECO_CLOCK_REACH ECO_CLOCK_TOLERANCE ECO_CLOCK_LEAD_NS ECO_SPARE_REACH ECO_SEGMENT_UM
+export ECO_BASE_DIR ECO_CLOCK_REACH ECO_CLOCK_LEAD_NS ECO_SPARE_REACH ECO_SEGMENT_UM
 BASE_ENV := PATH HOME TERM LANG TMPDIR PDK PDK_ROOT FLOW_HOME PYTHON_EXE PYENV_ROOT
 
 $(BASE_DIR)/commit.stamp: FORCE
@@ -55,7 +54,7 @@ ECO_INPUTS := flow/metal_eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_
   $(PNR_HOOKS) $(SDC_FILES) $(KIT_VIEWS)
 
 $(BUILD_DIR)/metal_eco.stamp: $(ECO_BASE_DIR)/route/final.gds FORCE
-	$(call stamp,$(ECO_BASE_DIR)/route/final.def $(ECO_INPUTS),$(ECO_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_CLOCK_REACH) $(ECO_CLOCK_TOLERANCE) $(ECO_CLOCK_LEAD_NS) $(ECO_SPARE_REACH) $(ECO_SEGMENT_UM) $(ROUTE_TIME_LIMIT))
+	$(call stamp,$(ECO_BASE_DIR)/route/final.def $(ECO_INPUTS),$(ECO_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_CLOCK_REACH) $(ECO_CLOCK_LEAD_NS) $(ECO_SPARE_REACH) $(ECO_SEGMENT_UM) $(ROUTE_TIME_LIMIT))
 
 $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	mkdir -p $(BUILD_DIR)/reports
