@@ -515,3 +515,36 @@ gate-checks: $(BUILD_DIR)/reports/route_checks.txt
 	$(PNR_RUN) -log $(BUILD_DIR)/gate_checks.log flow/gate_checks.tcl > /dev/null
 	grep -v '^\[' $(BUILD_DIR)/gate_checks.log | grep -v '^read ' > $(BUILD_DIR)/reports/gate_checks.txt
 	head -40 $(BUILD_DIR)/reports/gate_checks.txt
+# The kit's density rules on the block's GDS. The deck runs with its window
+# minimums raised to 100%, so that it reports the density of every window;
+# the table judges each layer against the kit's own limits. The block holds
+# no fill, so the table says what the chip's fill must add.
+DENSITY_GDS ?= $(BUILD_DIR)/route/final.gds
+DENSITY_DIR ?= $(BUILD_DIR)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: density
+density:
+	test -s $(DENSITY_GDS)
+	mkdir -p $(DENSITY_DIR)
+	python3 scripts/density_report.py rules --out $(DENSITY_DIR)/windows.json
+	SECONDS=0; klayout -b -r $(DENSITY_DECK)/density.drc -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=$(DESIGN_TOP) \
+	  -rd report=$(abspath $(DENSITY_DIR))/density.lyrdb -rd log=$(abspath $(DENSITY_DIR))/density.log \
+	  -rd threads=$(THREADS) -rd drc_json=$(abspath $(DENSITY_DIR))/windows.json \
+	  -rd drc_json_default=$(DENSITY_DECK)/sg13g2_tech_default.json > $(DENSITY_DIR)/run.log 2>&1 \
+	  || { tail -20 $(DENSITY_DIR)/run.log; exit 1; }; echo "density deck: $$SECONDS s"
+	python3 scripts/density_report.py table --top $(DESIGN_TOP) --log $(DENSITY_DIR)/density.log \
+	  --report $(DENSITY_DIR)/density.lyrdb | tee $(DENSITY_DIR)/table.txt
+
+# Droop of the engines' current step on the decap cells and the block's own
+# capacitance, from the routed layout, its nominal extraction (make flow-gate
+# writes it) and the typical Liberty; DECAP_ACTIVITY may name the activity of
+# a sign-off power run
+DECAP_SPEF ?= $(BUILD_DIR)/route/final.spef
+DECAP_GDS ?= $(BUILD_DIR)/route/final.gds
+DECAP_ACTIVITY ?= $(wildcard build/signoff_full/activity/activity.tcl)
+DECAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: decap-model
+decap-model:
+	$(DECAP_PYTHON) scripts/decap_model.py --def $(BUILD_DIR)/route/final.def --spef $(DECAP_SPEF) \
+	  --gds $(DECAP_GDS) --rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules --liberty $(TYP_LIBS) \
+	  $(if $(DECAP_ACTIVITY),--activity $(DECAP_ACTIVITY))

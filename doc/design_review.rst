@@ -464,10 +464,12 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        bound on how far it may miss the old arrival, and without the new
        stub's load.
      - medium
-     - The stage takes the net at the slow corner, checks the miss at both
-       corners and stops above 0.15 ns; the final extraction includes the
-       stub, and the own clock check measures the skew with the moved
-       registers.
+     - The stage reads the old arrival at both corners, takes a net 0.15 ns
+       later and takes the first buffer of the gate's tree out of the path;
+       the final extraction includes the stub, and the own clock check
+       measures the skew with the moved registers. Still open: the
+       registers come out 0.30 ns late at slow, hold misses by 0.090 ns in
+       metal, and the skew is 0.396 ns after the fallback's repair.
      - the ECO stage's log; the own clock check and sign-off's hold items at
        the fast corner on release 1.4
    * - DR-55

@@ -9,18 +9,20 @@ taps on the north and south edges, and connect its signal pins at the edges.
 Outline and pins
 ----------------
 
-The block is a rectangle of 3168.96 x 1980.72 um (6.277 mm2), 1.6 times as
+The block is a rectangle of 3181.44 x 1988.28 um (6.326 mm2), 1.6 times as
 wide as tall, with its origin at the south-west corner. The specification
 derives the size in its section Floorplan. Inside the outline the block uses
 Metal1 to Metal5 for signals and TopMetal1 for its supply straps, and the
 abstract (LEF) blocks Metal1 to TopMetal1 over the whole die. TopMetal2 is
 left to the chip.
 
-Release 1.3 changed the outline: release 1.2's block was 3205.44 x
-2003.40 um, and the clock gating removed enough cells to size the die again
-at 62% utilization. The pins keep their order and sides, the west and east
-pins their share of the core height, and the north pins their span, so the
-chip moves the east edge 36.48 um west and the north edge 22.68 um south.
+Release 1.4 changed the outline: its base layout carries 117 groups of
+spare cells (28,871 um2), and the die was sized again with them at 62%
+utilization. Release 1.3's block was 3168.96 x 1980.72 um. The pins keep
+their order and sides, the west and east pins their share of the core
+height, and the north pins their span, so the chip moves the east edge
+12.48 um east and the north edge 7.56 um north. The document *Irkutskel-DPP
+pin table* was written again from the new layout.
 
 Every signal pin is a shape 0.2 um wide and 1 um deep at the die edge, on the
 routing track grid. Connect to it on its own layer from outside the die.
@@ -51,7 +53,7 @@ Supply
 The block has one supply, ``VDD`` at 1.2 V nominal, and its ground ``VSS``.
 Each rail enters at six taps on TopMetal1, each 8.0 um wide and 5 um long,
 at the ends of the block's TopMetal1 straps. The south taps span y = 0 to
-5 um and the north taps y = 1975.72 to 1980.72 um.
+5 um and the north taps y = 1983.28 to 1988.28 um.
 
 ====== ====================================================
 Rail   Tap centres in x (um), north and south alike
@@ -153,8 +155,8 @@ and ``scan_en`` low in use.
 Scan
    Scan shift runs with ``test_mode`` and ``scan_en`` high and the three clock
    ports on the tester clock. Sixteen chains run from ``scan_in[i]`` to
-   ``scan_out[i]``. Chains 0 to 13 hold 817 flip-flops and chains 14 and 15
-   hold 816, so 817 shift cycles load every chain. Chain 0 starts with the
+   ``scan_out[i]``. Every chain holds 826 flip-flops, the spare flip-flops
+   included, so 826 shift cycles load every chain. Chain 0 starts with the
    ``tck`` flip-flops and chain 1 with the ``clk_reg`` flip-flops, and each
    has a lockup latch (``sg13g2_dllrq_1``) where it changes to ``clk``. The
    latch is transparent while its launching clock is low, so the bit crosses
@@ -227,6 +229,76 @@ Memory self-test
    reload the tables through the register port and set ``CTRL.run`` again
    before events are taken. Events that arrive while it runs are dropped and
    counted in ``MBIST_DROPS``.
+
+Spare cells and changes after the base layers
+---------------------------------------------
+
+The block carries 117 groups of spare cells, each with two inverters, two
+NAND2, two NOR2, an AOI21, an OAI21, a 2:1 multiplexer, an XOR2, a buffer,
+a hold delay cell, a clock gate and a scan flip-flop, with their inputs tied
+low. Every logic cell has a group within 250 um. The spare flip-flops are
+clocked by ``clk``, their resets tied high, and they sit in the scan chains
+like any other flip-flop, capturing 0. The instance names begin with
+``spare_``, and the specification's section Spare cells gives the plan.
+
+Release 1.4 is an ECO of its base layout ``g3``: four spare cells took over
+the new register and the buffers of its long wire. Its timing repair then
+added cells as well, so release 1.4 changes all layers, with every cell of
+the base in its place. The chip's test patterns must be generated again from
+release 1.4's netlist, because the new register captures the valid-sample
+input in the capture mode and the sample count now takes the free clock.
+
+Density and fill
+----------------
+
+The block is delivered without fill. Its rows hold filler and decap cells,
+but no fill shapes are drawn on Activ, GatPoly or any metal, so the chip's
+fill must bring each layer within the kit's density rules. Run the fill on
+the merged GDS, where it sees the block's own shapes, because the abstract
+blocks Metal1 to TopMetal1 over the whole die.
+
+The kit's density deck measured release 1.3's layout ``g2e`` as follows, over
+its outline of 6,276,822 um2 and in 28 windows of 800 x 800 um at a step of
+400 um. A window is named by its south-west corner in um.
+
+========= ====== ========= ======================= =============== ========== ====================================
+Layer     Block  Rule      Lowest window           Highest window  Window     Fill must add over the block
+                                                                   rule
+========= ====== ========= ======================= =============== ========== ====================================
+Activ     35.56% 35 to 55% 34.68% (2369, 1181)     36.67%          25 to 65%  nothing
+GatPoly   22.85% 15% min                                                      nothing
+Metal1    31.95% 35 to 60% 29.38% (2369, 0)        35.36%          25 to 75%  191,443 um2 (3.05 points)
+Metal2    17.32% 35 to 60% 10.58% (0, 1181)        25.65%          25 to 75%  1,109,742 um2 (17.68 points)
+Metal3    22.69% 35 to 60% 11.92% (0, 0)           33.41%          25 to 75%  772,677 um2 (12.31 points)
+Metal4    19.46% 35 to 60% 10.37% (0, 0)           30.41%          25 to 75%  975,418 um2 (15.54 points)
+Metal5    27.30% 35 to 60% 19.78% (0, 0)           34.48%          25 to 75%  483,315 um2 (7.70 points)
+TopMetal1 20.95% 25 to 70%                                                    254,211 um2 (4.05 points)
+TopMetal2 0%     25 to 70%                                                    1,569,206 um2 (25 points)
+========= ====== ========= ======================= =============== ========== ====================================
+
+No layer reaches a maximum, in total or in any window, so the fill only
+adds. Metal1 to Metal5 and both top metals are under their global minimum.
+Metal2 to Metal5 also have windows under the window minimum of 25%: 26, 12,
+20 and 6 of the 28 windows, the worst of them 14.42, 13.08, 14.63 and 5.22
+points short, with the lowest windows on the west edge. The fill must
+therefore cover the whole block rather than only reach the global figure.
+Activ is 0.56 points over its global minimum and every Activ window is over
+25%, so the block needs no Activ fill, but it adds little margin to the
+chip's. TopMetal2 is the chip's own layer, and the chip's grid over the
+block counts toward it.
+
+The block was timed and extracted without fill, so the capacitance that the
+metal fill adds to its wires is not in its timing models.
+
+``make density`` measures a layout again. It runs the kit's deck with its
+window minimums raised to 100%, so that the deck lists every window, and
+judges each layer against the kit's own limits. The run takes about an hour
+on 4 threads, because the deck measures each listed window on its own.
+
+Release 1.4's layout has not been measured. It holds the same macros and
+grid and about the same cell area, on an outline 0.8% larger, so its figures
+should lie near these; run ``make density`` on it before the chip's fill is
+set up.
 
 Hand-off views
 --------------

@@ -922,17 +922,80 @@ Decoupling capacitance
    levels. At most 35% of each gap of free sites takes decap, and never its
    last 8 sites, so that the repair on the routed layout keeps room for its
    buffers, and plain fill takes the rest. Decap counts toward utilization no
-   more than fill does.
+   more than fill does. The free sites under that share hold 24,551
+   ``sg13g2_decap_8`` and 21,883 ``sg13g2_decap_4`` cells: 1.26 nF over
+   470,600 um2, with 0.03 mW of leakage. On the decap cells alone the
+   engines' step would droop 177 mV.
 
-   The free sites under that share hold 24,551 ``sg13g2_decap_8`` and 21,883
-   ``sg13g2_decap_4`` cells: 1.26 nF over 470,600 um2, with 0.03 mW of
-   leakage. That is a fifth of the 6.2 nF that the model asks, and under the
-   model the engines' step would droop 177 mV. Every free site in decap would
+   The block holds more capacitance between its rails than the decap cells.
+   Every node that does not switch at the step is held at one rail through a
+   transistor that is on, so its capacitance gives up charge when the rails
+   move toward each other. The n-well of every cell and SRAM is a junction
+   from ``VDD`` to the substrate on ``VSS``, and the grid adds the plates
+   where a strap of one rail crosses a wire of the other. ``make
+   decap-model`` computes each of these terms from the routed layout, its
+   nominal extraction and the kit's typical Liberty. On release 1.3's layout
+   ``g2e`` (not yet run on release 1.4):
+
+   ================================ ======== =========================================================
+   Term                             Value    Taken from
+   ================================ ======== =========================================================
+   decap cells                      1.263 nF the cell counts of the layout
+   quiescent nodes, pins            0.836 nF the input pin capacitance of the typical Liberty
+   quiescent nodes, wires           1.256 nF the extraction: ground capacitance, and the coupling
+                                             between two quiescent nets once
+   n-well junction, cells           0.504 nF 2.33 mm2 and 1,185 mm of well edge
+   n-well junction, SRAMs           0.325 nF 0.77 mm2 and 845 mm of well edge
+   grid                             0.008 nF TopMetal1 straps over Metal5 straps and Metal1 rails
+                                             of the other rail
+   total                            4.192 nF
+   ================================ ======== =========================================================
+
+   The step is counted as in the model above: the engines' 3,864 flip-flops,
+   the logic that they drive up to the next register, and the gated clock
+   trees below the four engine gates (599 nets, 595 buffers) switch. Every
+   other clock net is counted as switching too, because the free clock
+   toggles at every edge. That leaves 100,188 of the 150,600 nets quiescent,
+   with 74.7% of the node capacitance. A coupling from a quiescent net to a
+   switching one is left out, because the switching net drives charge into
+   it. Weighted by capacitance, the quiescent nets toggle in 4.1% of the
+   cycles of the workload's full-rate window and are high 45.8% of the time.
+
+   The n-well junction follows the kit's only model of an n-type well to the
+   substrate, the outer diode of its isolation box (``ddnwpsub``), at its
+   default geometry: 70.1 aF/um2 and 471 aF/um at 0 V, and 38.9 aF/um2 and
+   349 aF/um at 1.2 V of reverse bias. The area and edge are those of the
+   merged n-well of the GDS. The kit has no model of a plain n-well, so the
+   figure is an estimate. The grid's supply wires on one layer stand farther
+   apart than the extraction rules reach (at least 3.34 um between Metal1
+   rails, 3.55 um between Metal5 straps and 29.8 um between TopMetal1 straps,
+   against 2.16, 2.52 and 19.68 um), so they couple nothing. Where a strap
+   crosses a wire of the other rail, each um2 is taken at the rules'
+   capacitance of an isolated wire over that layer per um of its width,
+   which counts the fringe as plate and reads high.
+
+   A quiescent node carries charge only against the rail that it is not held
+   at, and its charge against its own rail does not move. With either level
+   about equally likely, about half of its capacitance acts. The droop is
+   therefore bounded as follows:
+
+   ===================================== ========= ========
+   Capacitance counted                   Total     Droop
+   ===================================== ========= ========
+   decap cells alone                     1.263 nF  177 mV
+   every quiescent node in full          4.192 nF  53.3 mV
+   half of each quiescent node           3.146 nF  71.0 mV
+   ===================================== ========= ========
+
+   The block's own capacitance triples the decap cells' figure, but the step
+   still droops more than the 36 mV budget. The budget needs 6.2 nF, which is
+   2.0 to 3.1 nF more than the block holds. Every free site in decap would
    give about 6.5 nF and leave the routed repair no room (it found none at a
-   share of 60%). The model counts neither the intrinsic capacitance of the
-   cells that do not switch nor the grid's refill during the edge, so it
-   overstates the droop, but no dynamic drop analysis is available to show by
-   how much. The shortfall is listed in the README.
+   share of 60%). The model leaves out the cells' internal nodes and drain
+   junctions, the SRAMs' own capacitance beyond their pins and n-well, and the
+   grid's refill during the edge. Each of these lowers the droop, but no
+   dynamic drop analysis is available to show by how much. The shortfall is
+   listed in the README.
 
 Spare cells
 -----------
@@ -1065,6 +1128,9 @@ Change
    spare flip-flop                              RESET_B its tie net, then a net of the core reset
    ``u_evt_build.u_sample_count_gate.u_cell``   GATE    the ``sample_taken`` net, then the spare's Q
    ``u_evt_build.u_sample_count_gate.u_cell``   CLK     its ``datapath_clk`` leaf, then a ``clk`` net
+   ``u_evt_build.u_sample_count_gate.u_cell``   GCLK    its tree's first buffer, then that buffer's
+                                                        three leaf buffers
+   first buffer of the gate's tree              A       the gate's output, then a spare tie net
    spare ``buf_2`` cells, where needed          A, X    their tie nets, then the chain from the
                                                         valid-sample net to the spare's D
    ============================================ ======= ==============================================
@@ -1086,9 +1152,11 @@ Change
    ``sample_seen``, and its scan place stays.
 
 Layers
-   Metal1 to Metal5 and Via1 to Via4 may change. Activ, GatPoly, the contacts,
-   TopVia1, TopMetal1 and above, the pins and the outline stay, and so does
-   every cell's place and orientation.
+   In a metal-only change Metal1 to Metal5 and Via1 to Via4 may change.
+   Activ, GatPoly, the contacts, TopVia1, TopMetal1 and above, the pins and
+   the outline stay, and so does every cell's place and orientation. The
+   fallback of release 1.4 (see Clock arrival) keeps every base cell's place
+   and orientation, the pins and the outline, and adds cells.
 
 Routing
    The nets whose pins change lose their wires: the valid-sample net, the
@@ -1104,22 +1172,36 @@ Routing
    of a nearby group in the same way.
 
 Clock arrival
-   The gate's clock pin must see about the arrival that it had on its
-   ``datapath_clk`` leaf, so that its 20 registers keep their place in the
-   skew window and hold stays closed. The gate stands above its own tree, so
-   that arrival lies a level or two above the registers' leaves. The stage
-   reads it on the base's extraction at both corners and takes the net of the
-   free ``clk`` tree whose nearest pin sees the clock closest to it at the
-   slow corner, among the nets within 300 um of the gate with room under the
-   fanout limit, leaving out the SRAMs' branch. It stops when the best net
-   misses the old arrival by more than 0.15 ns at either corner, half the
-   skew limit, since the 20 registers then could leave the skew window. The
-   new stub loads that net a little (up to 58 fF over 300 um), which the
-   final extraction includes. The flow's gate and sign-off then time the
-   paths that cross the two branches, from the count to the window-start
-   register (``open_count``) and from ``sample_seen`` to the gate, at both
-   corners in every mode, and the own clock check measures the skew with the
-   moved registers in it.
+   The gate's 20 registers must keep about the arrival that they had below
+   the datapath gate, so that they stay in the skew window and hold stays
+   closed. The gate's old clock arrives at 2.07 ns at slow, a level above the
+   registers' leaves, and every free net that arrives that early near it is a
+   trunk of the ``clk`` tree. Routed again with a new pin, such a trunk moves
+   its whole subtree, and the wire to the gate adds its own delay and slew.
+   The stage therefore reads the old arrival on the base's extraction and
+   takes the free net whose nearest pin sees the clock closest to 0.15 ns
+   after it, among the nets within 300 um of the gate with room under the
+   fanout limit, leaving out the SRAMs' branch. The first buffer of the
+   gate's own tree leaves the path, and the gate drives that buffer's three
+   leaf buffers itself, which is meant to make up for the later tap. The
+   flow's gate and sign-off then time the paths that cross the two branches,
+   from the count to the window-start register (``open_count``), from
+   ``sample_seen`` to the gate, and the scan paths into the count's
+   registers, at both corners in every mode, and the own clock check
+   measures the skew with the moved registers in it.
+
+   This did not close in metal. Once routed, the count's registers arrive
+   0.30 ns later at slow and 0.14 ns later at fast than in the base, and the
+   scan inputs of those registers, whose chain neighbours keep their clock,
+   miss hold by up to 0.090 ns at fast. A spare group holds one delay cell
+   and one buffer, against 20 endpoints. Two other ways of taking the clock
+   did worse (the record of release 1.4 gives all three). Release 1.4
+   therefore repairs timing with new cells (``ECO_LAYERS=all``): every cell of
+   the base stays in its place, the fill cells are removed for the repair and
+   laid again, and the repair adds and sizes cells on extracted wires as the
+   flow's routed repair does. The metal-only target stays open in the
+   sign-off's pending list with its figure, and so does the skew of the
+   count's registers, which the repair does not move.
 
 Checks
    The stage fails when the router leaves a marker on a changed net after its
@@ -1127,8 +1209,9 @@ Checks
    is broken, because a diode is a base-layer cell and cannot be added. It
    also fails when the rebuilt base's final DEF differs from the recorded
    checksum of ``g3``. Sign-off's frozen check then compares the final layout
-   with the base: the same cells in the same places, fill included, the same
-   pins and outline, and which layers changed.
+   with the base: for a metal-only change the same cells in the same places,
+   fill included, and which layers changed; for the fallback every base cell
+   in its place, fill aside; and in both the same pins and outline.
 
    The old ``sample_taken`` register keeps its other loads, so nothing is
    left undriven or unread except the spares' tie cells that lose their

@@ -58,3 +58,12 @@ signoff_19,2026-12-25,7903109,sign-off (whole) on g2e with --record,0.184,0.000,
 signoff_19_peak,2026-12-25,7903109,"sign-off (power, ir) on g2e, MBIST run (make peak-drop)",,,,,,2177505,"self-test window 178.7 mW; drop 1.353% VDD, 1.281% VSS, limit 1.6% (2% at the peak)"
 signoff_20,2026-12-25,bc2d0e3,sign-off (whole) on g2e with --release,0.184,0.000,0.082,0,0,2177505,"SIGNOFF PASS with the release bars: 30 checks passed, record 27 of 27 within 2% of runs/signoff.csv, nothing pending; g2e rebuilt from a clean clone (f0460d5e) in 9 min; release 1.3; 28 min"
 handoff_g2e,2026-12-25,7903109,make handoff on g2e,0.085,0.000,0.044,,,2177505,"every view built and read back; read-back slack within 0.113 ns of the flow's at slow and fast; about 16 min"
+so_rtl14,2026-12-25,2d319da,"sign-off (lock, design, bench, mutants, coverage) on the 1.4 RTL",,,,,,,"5 checks passed; 12 runs; mutants 26 of 30 and 20 of 20; lines 99.117%, branches 97.460%"
+g3,2026-12-25,8f9b51a,route with ECO and own checks,0.148,0.000,0.050,0,0,2254196,"spare flip-flops on the core reset: TAP-mode reset recovery -1.401 ns at global route, 13,023 cells resized there; utilization 62.88%"
+g3e,2026-12-25,8f9b51a,route with ECO,-0.006,,0.057,0,,,"spares' resets tied high: global-route repair 1,406 cells resized; clk skew 0.383 ns before the skew ECO"
+g3f,2026-12-25,8f9b51a,route with ECO and flow gate,-0.091,,0.024,0,0,,"groups off the read-capture rows; 117 early leaves delayed after the timing repair left -0.091 ns at the gate"
+g3g,2026-12-25,8f9b51a,route with ECO and own checks,0.083,0.000,0.035,0,0,2201780,"the base: timing repair after the clock ECOs; clk skew 0.299 ns, utilization 62.03%, hold buffers 1.16%, chains 16 x 826, spares 117 groups within 248.1 um"
+signoff_base,2026-12-25,8f9b51a,sign-off (whole) on g3,,,,,,,"stopped at 1,416 s when memory ran out beside the ECO runs, after its sdc group passed; not run again"
+eco_b,2026-12-25,2d319da,metal-only ECO on g3 and flow gate,0.024,,-0.101,,0,,"gate clock from clknet_7_11_0_clk; count registers 0.27 ns (slow) and 0.14 ns (fast) late; hold fails on their scan inputs"
+eco_c,2026-12-25,2d319da,metal-only ECO on g3 and flow gate,-0.063,,-0.119,,0,,"gate clock through spare_84_buf_2_10 from clknet_5_4_0_clk; count registers 0.37 and 0.16 ns late; the rerouted trunk moved its subtree"
+eco_all,2026-12-25,2d319da,ECO with new cells on g3 and own checks,0.025,0.000,0.071,,0,,"every base cell held; clk skew 0.462 ns and insertion 3.038 ns (own check fails); utilization 62.48%, hold buffers 1.68%; equivalence exit 0"

@@ -23,6 +23,11 @@ DECAP_COLOUR = 0x7f7f7f
 MACRO_COLOUR = 0xff7f0e
 SKIP = re.compile(r"^sg13g2_fill_")
 DECAP = re.compile(r"^sg13g2_decap_")
+SPARE = re.compile(r"^spare_")
+SPARE_COLOUR = 0x000000
+# Spare cells are drawn this much larger on each side, so that their groups
+# show at the picture's scale
+SPARE_PAD_UM = 6.0
 
 
 def main():
@@ -45,7 +50,7 @@ def main():
     colours = {}
     for index, (name, colour) in enumerate([("die", 0x404040), ("other cells", OTHER_COLOUR), ("decap", DECAP_COLOUR)]
                                            + [(unit, colour) for unit, _, colour in UNITS]
-                                           + [("macros", MACRO_COLOUR)]):
+                                           + [("macros", MACRO_COLOUR), ("spare cells", SPARE_COLOUR)]):
         layers[name] = layout.layer(index + 1, 0)
         colours[name] = colour
 
@@ -63,16 +68,20 @@ def main():
         height = round(sizes[master]["h"] * units)
         if component["orient"] in ("E", "W", "FE", "FW"):
             width, height = height, width
+        pad = 0
         if sizes[master]["block"]:
             group = "macros"
+        elif SPARE.match(component["name"]):
+            group = "spare cells"
+            pad = round(SPARE_PAD_UM * units)
         elif DECAP.match(master):
             group = "decap"
         else:
             name = component["name"].replace("\\", "")
             group = next((unit for unit, pattern, _ in UNITS if pattern.match(name)), "other cells")
         counts[group] = counts.get(group, 0) + 1
-        top.shapes(layers[group]).insert(db.Box(component["x"], component["y"],
-                                                component["x"] + width, component["y"] + height))
+        top.shapes(layers[group]).insert(db.Box(component["x"] - pad, component["y"] - pad,
+                                                component["x"] + width + pad, component["y"] + height + pad))
     for group, count in sorted(counts.items()):
         print(f"picture: {count} {group}")
 
@@ -81,7 +90,7 @@ def main():
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    for name in ["die", "other cells", "decap"] + [unit for unit, _, _ in UNITS] + ["macros"]:
+    for name in ["die", "other cells", "decap"] + [unit for unit, _, _ in UNITS] + ["macros", "spare cells"]:
         properties = lay.LayerPropertiesNode()
         properties.source = f"{layout.get_info(layers[name]).layer}/0@1"
         properties.fill_color = colours[name]

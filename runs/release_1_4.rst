@@ -1,0 +1,162 @@
+Release 1.4: the time base through a self-test, spare cells and the ECO
+=======================================================================
+
+Release 1.4 moves the sample count behind the event time to the free clock,
+so that a self-test no longer leaves the module's event times late, and
+carries that change as an ECO into a new base layout with spare cells. The
+base, ``g3``, closes the flow's gate and the own checks. The metal-only change
+did not close: the moved clock gate makes its 20 count registers late, and
+their scan inputs then miss hold at the fast corner. Release 1.4 therefore
+takes the issue's fallback, an ECO with new cells on the base, every base cell
+held in its place. Release 1.4 is not signed off: its own clock check fails
+and its sign-off runs have not been made. The base runs used 8 threads, the
+ECO's mapping and routing 4 and its timing repair 8.
+
+Runs
+----
+
+=============== =========================================================================
+Run             What it decided
+=============== =========================================================================
+``so_rtl14``    bench, coverage and mutants on the new RTL (``signoff run --only
+                lock,design,bench,mutants,coverage``): 5 checks passed; mutants 26 of
+                30 and 20 of 20, lines 99.117%, branches 97.460%
+``g3``          first base with spares on the core reset: the reset paths of the TAP
+                mode missed by 1.401 ns at global route and the repair there resized
+                13,023 cells (utilization later 62.88%)
+``g3d``         the same with the early leaves delayed by a buffer: clk skew 0.278 ns,
+                setup +0.148 ns, but utilization 62.88%, over the band
+``g3e``         spares' resets tied high: the global-route repair back to 1,406
+                cells resized; clk skew 0.383 ns before the skew ECO
+``g3f``         groups kept off the read-capture rows (DR-52): setup -0.091 ns at the
+                gate, after the skew ECO delayed 117 leaves behind the timing repair
+``g3g``         the timing repair after the clock ECOs: flow gate setup +0.083 ns,
+                hold +0.035 ns, clk skew 0.299 ns, utilization 62.03%; the base
+``signoff_base`` sign-off of ``g3``: stopped at 1,416 s when memory ran out beside
+                the ECO runs, after its sdc group had passed; not run again
+``eco_b``       metal-only, gate clock from the free net whose nearest pin matched its
+                old arrival (``clknet_7_11_0_clk``, +0.141 ns at that pin): the count
+                registers came out 0.27 ns (slow) and 0.14 ns (fast) late, hold
+                -0.101 ns at fast on their scan inputs, setup +0.024 ns
+``eco_c``       metal-only, gate clock through a spare buffer from the net that kept the
+                count registers nearest on estimated wires (``clknet_5_4_0_clk``):
+                0.37 ns and 0.16 ns late once routed, hold -0.119 ns, setup
+                -0.063 ns; the rerouted trunk moved its subtree too
+``eco_all``     ``eco_c`` and a timing repair with new cells, every base cell held:
+                flow gate setup +0.025 ns, hold +0.071 ns; clk skew 0.462 ns and
+                insertion 3.038 ns by the own check, utilization 62.48%, hold
+                buffers 1.68%; equivalence with the new RTL exit 0
+=============== =========================================================================
+
+The time base
+-------------
+
+The plan went into the specification first (Event builder, Time; Clock
+gating; Spare cells; Metal-only ECO) and was reviewed by a reviewer with no
+part in it, who worked the cases of the issue through it. Its faults are
+DR-51 to DR-62. The RTL change is a register ``sample_seen`` on ``clk`` that
+takes every valid sample, and the count's gate on ``clk`` with it as enable.
+
+The bench gained ``mbist_time``: self-tests started in the cycle of a sample
+and between samples, with no window open and in an open window, and
+``rst_n`` during a test; every event after them carries the time of the
+bench's own count of valid samples since ``rst_n``. The unit bench
+``event_time`` runs the event builder alone for 1,051,876 samples, with a
+self-test across the counter's wrap. Each new check failed on a copy of the
+RTL with the old rule (``mt_time: ... window from sample 4314 is ...6295,
+expected ...162f5``), and on copies where ``rst_n`` does not clear the count
+or a sample that meets the flush is lost. No expectation of release 1.3
+moved. The 12 runs take 60.8 s one after another in ``tb/run_bench.sh``.
+
+Sign-off's mutant draw (``so_rtl14``) reached the event builder at lines 76
+and 93, both caught by ``mbist_time``, but none of the changed lines 112 to
+131; the copies above stand for mutants there.
+
+The base with spares
+--------------------
+
+The first base (``g3``) put the spare flip-flops on the core reset. Its 117
+far-flung loads lengthened the reset tree, and at global route the worst
+path was a reset recovery of the TAP mode at -1.401 ns, after which the
+repair resized 13,023 cells and the layout ended at 62.88% utilization. The
+spare flip-flops' resets are now tied high, and a fix joins one to the core
+reset. Placing groups on the first rows beside a macro's halo put them among
+the read-capture registers (DR-52); they now keep off those rows.
+
+The routed ECO of the flow upsized late clock leaves, which loads their
+parents: on ``g3`` the skew went from 0.313 to 0.326 ns. It now keeps the
+larger leaves only where the skew gains, delays the early leaves by a buffer
+each, and runs the timing repair last, on the final clock arrivals. On
+``g3f`` the delays came after the repair and left -0.091 ns.
+
+=================================== ============== ==============
+Figure                              g2e (1.3)      g3 (base)
+=================================== ============== ==============
+die                                 3168.96 x      3181.44 x
+                                    1980.72 um     1988.28 um
+spare groups, area                  none           117, 28,871 um2
+setup, flow's gate                  +0.085 ns      +0.083 ns
+hold, flow's gate                   +0.044 ns      +0.035 ns
+clk skew at slow, own check         0.270 ns       0.299 ns
+clk insertion at slow               2.81 ns        2.873 ns
+utilization, own check              62.13%         62.03%
+hold buffers                        0.90%          1.16%
+scan chains                         16 x 818-819   16 x 826
+farthest logic cell from a group    none           248.1 um
+=================================== ============== ==============
+
+The base's final DEF has the checksum ``360a2618...``, which the make of the
+base checks after every rebuild.
+
+The ECO
+-------
+
+The ECO stage maps the change onto spares by query: the flip-flop nearest the
+count's gate (``spare_66``), three spare buffers for the 1.4 mm valid-sample
+wire from ``u_adc_rx`` (``spare_31``, ``spare_49`` after ``spare_39``'s
+input could not be reached cleanly, ``spare_57``), a core reset net 110 um
+away, and the free clk net for the gate. The changed nets are routed with
+every other wire held as special wiring and spliced into the base's DEF; the
+router left no marker on a changed net, no wire fault and no antenna fault.
+
+The gate's clock did not close in metal. Its old arrival was 2.07 ns at
+slow, a level above the registers' leaves, and every free net that arrives
+that early near it is a trunk: routed again with a new pin, the trunk moves
+its whole subtree, and the wire to the gate adds its own delay and slew. The
+estimate of the candidates read a third to a quarter of the registers'
+shift that extraction then showed.
+
+=================================== ============== ============== ==============
+Figure                              ``eco_b``      ``eco_c``      ``eco_all``
+=================================== ============== ============== ==============
+count registers later, slow / fast  0.27 / 0.14 ns 0.37 / 0.16 ns 0.37 / 0.16 ns
+setup, flow's gate                  +0.024 ns      -0.063 ns      +0.025 ns
+hold at fast, flow's gate           -0.101 ns      -0.119 ns      +0.071 ns
+clk skew at slow, own check         not run        not run        0.462 ns
+hold buffers                                                      1.68%
+=================================== ============== ============== ==============
+
+The worst hold endpoints of ``eco_b`` and ``eco_c`` were the scan inputs of
+the count registers (``u_evt_build.sample_count[12]$_DFF_PP0_/SCD`` at
+-0.101 and -0.119 ns), whose chain neighbours kept their clock. A spare
+group holds one delay cell and one buffer, which cannot pad 20 endpoints. A
+first trial on an earlier base had chosen the registers' nearest leaf net,
+0.71 ns late at the gate, and was dropped on that figure alone.
+
+The fallback repairs timing with new cells on the ``eco_c`` result, with every
+cell of the base locked in place and the fill cells removed for the repair
+and laid again. The flow's gate passes, and equivalence of the final netlist
+with the new RTL's synthesis, and of that with the RTL, exits 0. The own
+clock check fails: the count registers and the subtree of the rerouted
+trunk stand 0.462 ns from the earliest register at slow, with an insertion
+of 3.038 ns.
+
+What was not run
+----------------
+
+* The base's own sign-off stopped when memory ran out, and the sign-off of
+  release 1.4, the release run and the hand-off were not run.
+* The netlist simulations (``make sim-checks``) and ``make peak-drop`` were
+  not run on either layout.
+* The kit's extra DRC rules were started on release 1.3's ``g2e`` and had
+  not ended when this record was written.
