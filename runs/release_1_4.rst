@@ -42,10 +42,17 @@ Run             What it decided
                 count registers nearest on estimated wires (``clknet_5_4_0_clk``):
                 0.37 ns and 0.16 ns late once routed, hold -0.119 ns, setup
                 -0.063 ns; the rerouted trunk moved its subtree too
-``eco_all``     ``eco_c`` and a timing repair with new cells, every base cell held:
+``eco_all_c``   ``eco_c`` and a timing repair with new cells, every base cell held:
                 flow gate setup +0.025 ns, hold +0.071 ns; clk skew 0.462 ns and
                 insertion 3.038 ns by the own check, utilization 62.48%, hold
                 buffers 1.68%; equivalence with the new RTL exit 0
+``eco_d``       metal-only, gate clock from the free net 0.15 ns after its old
+                arrival (``clknet_7_11_0_clk``) and the gate's first buffer taken out
+                of the path: registers 0.30 ns and 0.14 ns late, hold -0.090 ns at
+                fast, setup +0.024 ns
+``eco_all``     ``eco_d`` and the timing repair with new cells: flow gate setup
+                +0.067 ns, hold +0.092 ns; clk skew 0.396 ns, utilization 62.45%,
+                hold buffers 1.61%; the method of release 1.4
 =============== =========================================================================
 
 The time base
@@ -113,9 +120,10 @@ The ECO
 
 The ECO stage maps the change onto spares by query: the flip-flop nearest the
 count's gate (``spare_66``), three spare buffers for the 1.4 mm valid-sample
-wire from ``u_adc_rx`` (``spare_31``, ``spare_49`` after ``spare_39``'s
-input could not be reached cleanly, ``spare_57``), a core reset net 110 um
-away, and the free clk net for the gate. The changed nets are routed with
+wire from ``u_adc_rx`` (``spare_31``, ``spare_39``, ``spare_57``; in
+``eco_c`` the router could not reach ``spare_39``'s input cleanly, and the
+stage left it out and took ``spare_49``), a core reset net 110 um away, and
+the free clk net for the gate. The changed nets are routed with
 every other wire held as special wiring and spliced into the base's DEF; the
 router left no marker on a changed net, no wire fault and no antenna fault.
 
@@ -126,15 +134,16 @@ its whole subtree, and the wire to the gate adds its own delay and slew. The
 estimate of the candidates read a third to a quarter of the registers'
 shift that extraction then showed.
 
-=================================== ============== ============== ==============
-Figure                              ``eco_b``      ``eco_c``      ``eco_all``
-=================================== ============== ============== ==============
-count registers later, slow / fast  0.27 / 0.14 ns 0.37 / 0.16 ns 0.37 / 0.16 ns
-setup, flow's gate                  +0.024 ns      -0.063 ns      +0.025 ns
-hold at fast, flow's gate           -0.101 ns      -0.119 ns      +0.071 ns
-clk skew at slow, own check         not run        not run        0.462 ns
-hold buffers                                                      1.68%
-=================================== ============== ============== ==============
+=================================== ============== ============== ============== ============== ==============
+Figure                              ``eco_b``      ``eco_c``      ``eco_d``      ``eco_all_c``  ``eco_all``
+=================================== ============== ============== ============== ============== ==============
+layers                              metal          metal          metal          all            all
+count registers later, slow / fast  0.27 / 0.14 ns 0.37 / 0.16 ns 0.30 / 0.14 ns 0.37 / 0.16 ns 0.30 / 0.14 ns
+setup, flow's gate                  +0.024 ns      -0.063 ns      +0.024 ns      +0.025 ns      +0.067 ns
+hold at fast, flow's gate           -0.101 ns      -0.119 ns      -0.090 ns      +0.071 ns      +0.092 ns
+clk skew at slow, own check         not run        not run        not run        0.462 ns       0.396 ns
+hold buffers                                                                     1.68%          1.61%
+=================================== ============== ============== ============== ============== ==============
 
 The worst hold endpoints of ``eco_b`` and ``eco_c`` were the scan inputs of
 the count registers (``u_evt_build.sample_count[12]$_DFF_PP0_/SCD`` at
@@ -143,13 +152,19 @@ group holds one delay cell and one buffer, which cannot pad 20 endpoints. A
 first trial on an earlier base had chosen the registers' nearest leaf net,
 0.71 ns late at the gate, and was dropped on that figure alone.
 
-The fallback repairs timing with new cells on the ``eco_c`` result, with every
-cell of the base locked in place and the fill cells removed for the repair
-and laid again. The flow's gate passes, and equivalence of the final netlist
-with the new RTL's synthesis, and of that with the RTL, exits 0. The own
-clock check fails: the count registers and the subtree of the rerouted
-trunk stand 0.462 ns from the earliest register at slow, with an insertion
-of 3.038 ns.
+The third attempt, ``eco_d``, takes a free net 0.15 ns after the old arrival
+and takes the first buffer of the gate's own tree out of the path, so that
+the gate drives its three leaf buffers itself. The registers still came out
+0.30 ns late: the weak gate now drives the leaf buffers' wire.
+
+The fallback repairs timing with new cells on the metal-only result, with
+every cell of the base locked in place and the fill cells removed for the
+repair and laid again. On ``eco_d`` the flow's gate passes with setup
++0.067 ns and hold +0.092 ns, and equivalence of the final netlist with the
+new RTL's synthesis, and of that with the RTL, exits 0 (on ``eco_all_c``).
+The own clock check fails: the count registers stand 0.396 ns from the
+earliest register at slow. The repair does not move clocks, so the skew is
+that of the metal-only change.
 
 What was not run
 ----------------

@@ -66,4 +66,6 @@ g3g,2026-12-25,8f9b51a,route with ECO and own checks,0.083,0.000,0.035,0,0,22017
 signoff_base,2026-12-25,8f9b51a,sign-off (whole) on g3,,,,,,,"stopped at 1,416 s when memory ran out beside the ECO runs, after its sdc group passed; not run again"
 eco_b,2026-12-25,2d319da,metal-only ECO on g3 and flow gate,0.024,,-0.101,,0,,"gate clock from clknet_7_11_0_clk; count registers 0.27 ns (slow) and 0.14 ns (fast) late; hold fails on their scan inputs"
 eco_c,2026-12-25,2d319da,metal-only ECO on g3 and flow gate,-0.063,,-0.119,,0,,"gate clock through spare_84_buf_2_10 from clknet_5_4_0_clk; count registers 0.37 and 0.16 ns late; the rerouted trunk moved its subtree"
-eco_all,2026-12-25,2d319da,ECO with new cells on g3 and own checks,0.025,0.000,0.071,,0,,"every base cell held; clk skew 0.462 ns and insertion 3.038 ns (own check fails); utilization 62.48%, hold buffers 1.68%; equivalence exit 0"
+eco_all_c,2026-12-25,2d319da,ECO with new cells on g3 and own checks,0.025,0.000,0.071,,0,,"eco_c repaired with new cells, every base cell held; clk skew 0.462 ns and insertion 3.038 ns (own check fails); utilization 62.48%, hold buffers 1.68%; equivalence exit 0"
+eco_d,2026-12-25,076d256,metal-only ECO on g3 and flow gate,0.024,,-0.090,,0,,"gate clock 0.15 ns after its old arrival (clknet_7_11_0_clk), first buffer of its tree out of the path; count registers 0.30 and 0.14 ns late"
+eco_all,2026-12-25,076d256,ECO with new cells on g3 and own checks,0.067,0.000,0.092,,0,,"eco_d repaired with new cells, every base cell held; clk skew 0.396 ns (own check fails); utilization 62.45%, hold buffers 1.61%"
