@@ -173,5 +173,8 @@ What was not run
   release 1.4, the release run and the hand-off were not run.
 * The netlist simulations (``make sim-checks``) and ``make peak-drop`` were
   not run on either layout.
-* The kit's extra DRC rules were started on release 1.3's ``g2e`` and had
-  not ended when this record was written.
+* The kit's extra DRC rules ran on release 1.3's ``g2e`` (``drc_extra_3``,
+  ``make drc-extra``): 3 of 3 items passed, in 14,799 s on one core. They
+  were not run on release 1.4, and neither were the density check and the
+  decap model, which ran on ``g2e`` (integration notes, section Density and
+  fill; specification, section Decoupling capacitance).
