@@ -1168,7 +1168,9 @@ Routing
    new wiring is then copied into the base DEF, where every other net keeps
    its own. A marker of the router that pairs a changed net with a held one
    adds the held net to the changed ones, and the round is repeated, at most
-   three times. A fix of hold or slew would use a spare buffer or delay cell
+   three times. A marker between two changed nets leaves the spare buffer
+   beside it out, and the stage maps the change again, at most three times;
+   a marker that remains after that fails the stage. A fix of hold or slew would use a spare buffer or delay cell
    of a nearby group in the same way.
 
 Clock arrival

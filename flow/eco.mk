@@ -61,7 +61,7 @@ $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	rm -f $(BUILD_DIR)/eco_avoid.txt
 	for attempt in 1 2 3; do \
 	  $(PNR_RUN) -log $(BUILD_DIR)/metal_eco_$$attempt.log flow/metal_eco.tcl || exit 1; \
-	  for round in 1 2 3 4; do \
+	  for round in 1 2 3; do \
 	    python3 scripts/eco_def.py hold --patched $(BUILD_DIR)/eco_patched.def --nets $(BUILD_DIR)/eco_nets.txt \
 	      --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --out $(BUILD_DIR)/eco_scratch.def || exit 1; \
 	    ECO_SCRATCH_DEF=$(BUILD_DIR)/eco_scratch.def ECO_ROUTED_DEF=$(BUILD_DIR)/eco_routed.def \
@@ -70,9 +70,10 @@ $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	      --nets $(BUILD_DIR)/eco_nets.txt --out $(BUILD_DIR)/eco_spliced.def \
 	      --drc $(BUILD_DIR)/eco_scratch_drc.rpt --drc-out $(BUILD_DIR)/reports/route_drc.rpt || exit 1; \
 	    test -s $(BUILD_DIR)/reports/route_drc.rpt || break; \
-	    test $$round = 4 && break; \
+	    test $$round = 3 && break; \
 	    python3 scripts/eco_def.py widen --patched $(BUILD_DIR)/eco_patched.def --nets $(BUILD_DIR)/eco_nets.txt \
-	      --drc $(BUILD_DIR)/reports/route_drc.rpt || exit 1; \
+	      --drc $(BUILD_DIR)/reports/route_drc.rpt --reach 0 > $(BUILD_DIR)/eco_widen.txt || exit 1; \
+	    cat $(BUILD_DIR)/eco_widen.txt; ! grep -q 'no other nets' $(BUILD_DIR)/eco_widen.txt || break; \
 	  done; \
 	  test -s $(BUILD_DIR)/reports/route_drc.rpt || break; \
 	  test $$attempt = 3 && { echo "eco: router markers on the changed nets after three attempts"; \
