@@ -515,6 +515,7 @@ gate-checks: $(BUILD_DIR)/reports/route_checks.txt
 	$(PNR_RUN) -log $(BUILD_DIR)/gate_checks.log flow/gate_checks.tcl > /dev/null
 	grep -v '^\[' $(BUILD_DIR)/gate_checks.log | grep -v '^read ' > $(BUILD_DIR)/reports/gate_checks.txt
 	head -40 $(BUILD_DIR)/reports/gate_checks.txt
+
 # The kit's density rules on the block's GDS. The deck runs with its window
 # minimums raised to 100%, so that it reports the density of every window;
 # the table judges each layer against the kit's own limits. The block holds

@@ -84,3 +84,6 @@ $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	ECO_SPLICED_DEF=$(BUILD_DIR)/eco_spliced.def $(PNR_RUN) -log $(BUILD_DIR)/eco_final.log flow/eco_final.tcl
 	cp $(ECO_BASE_DIR)/floorplan.json $(BUILD_DIR)/floorplan.json
 	$(if $(filter all,$(ECO_LAYERS)),$(PNR_RUN) -log $(BUILD_DIR)/eco_repair.log flow/eco_repair.tcl)
+
+# The ECO's sign-off and equivalence compare with the new RTL's synthesis
+route: $(NETLIST)
