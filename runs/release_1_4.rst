@@ -53,6 +53,10 @@ Run             What it decided
 ``eco_all``     ``eco_d`` and the timing repair with new cells: flow gate setup
                 +0.067 ns, hold +0.092 ns; clk skew 0.396 ns, utilization 62.45%,
                 hold buffers 1.61%; the method of release 1.4
+``ci15``        ``.ci/run`` from a clean clone at 8 threads: the base rebuilt bit for
+                bit, the ECO gave the same figures as ``eco_all``; its equivalence
+                step found no synthesis, since the ECO's route no longer built it
+                (fixed); 2,663 s, over CI's 30-minute aim
 =============== =========================================================================
 
 The time base
