@@ -33,7 +33,11 @@ Run             What it decided
 ``g3g``         the timing repair after the clock ECOs: flow gate setup +0.083 ns,
                 hold +0.035 ns, clk skew 0.299 ns, utilization 62.03%; the base
 ``signoff_base`` sign-off of ``g3``: stopped at 1,416 s when memory ran out beside
-                the ECO runs, after its sdc group had passed; not run again
+                the ECO runs, after its sdc group had passed
+``signoff_base2`` sign-off of ``g3`` run alone: 29 checks passed (setup +0.312 ns,
+                hold +0.064 ns, power 108.5 mW, drop 0.761%, DRC, LVS); record
+                failed on one item, 18,486 excepted endpoints against the 18,496
+                recorded for release 1.3
 ``eco_b``       metal-only, gate clock from the free net whose nearest pin matched its
                 old arrival (``clknet_7_11_0_clk``, +0.141 ns at that pin): the count
                 registers came out 0.27 ns (slow) and 0.14 ns (fast) late, hold
@@ -176,8 +180,9 @@ that of the metal-only change.
 What was not run
 ----------------
 
-* The base's own sign-off stopped when memory ran out, and the sign-off of
-  release 1.4, the release run and the hand-off were not run.
+* The base's sign-off was not made with ``--record``, so its record check
+  compared it with release 1.3. The sign-off of release 1.4, the release
+  run and the hand-off were not run.
 * The netlist simulations (``make sim-checks``) and ``make peak-drop`` were
   not run on either layout.
 * The kit's extra DRC rules ran on release 1.3's ``g2e`` (``drc_extra_3``,

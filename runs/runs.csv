@@ -72,3 +72,4 @@ eco_all,2026-12-25,076d256,ECO with new cells on g3 and own checks,0.067,0.000,0
 drc_extra_3,2026-12-25,bc2d0e3,"sign-off (drc) on g2e with the kit's extra rules (make drc-extra)",,,,,,,"3 of 3 items passed in 14,799 s on one core; density not checked"
 ci15,2026-12-25,7ea9f02,".ci/run from a clean clone, empty HOME",0.067,0.000,0.092,,0,,"base rebuilt bit for bit (360a2618); ECO left spare_39's buffer out after four rounds and closed on the second mapping; flow gate passed; own checks by hand: utilization 62.45%, hold buffers 1.61%, clk skew 0.396 ns (fails); equiv stopped: make route no longer synthesized (fixed in 9384c3f); 2,663 s"
 ci17,2026-12-25,9384c3f,".ci/run from a clean clone, empty HOME",0.067,0.000,0.092,,0,,"passed in 1,953 s: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage, base rebuilt bit for bit, ECO (spare_39 left out, second mapping clean), flow gate, early run, floorplan check, four unit benches, equivalence exit 0"
+signoff_base2,2026-12-25,8f9b51a,sign-off (whole) on g3,0.312,0.000,0.064,0,0,,"29 checks passed (DRC, LVS, slack 96 of 96, power 108.5 mW, drop 0.761%, equiv, gatesim, crossings); record failed on one item, excepted endpoints 18,486 against the 18,496 of release 1.3; 1,565 s"
