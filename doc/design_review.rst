@@ -464,12 +464,14 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        bound on how far it may miss the old arrival, and without the new
        stub's load.
      - medium
-     - The stage reads the old arrival at both corners, takes a net 0.15 ns
-       later and takes the first buffer of the gate's tree out of the path;
-       the final extraction includes the stub, and the own clock check
-       measures the skew with the moved registers. Still open: the
-       registers come out 0.30 ns late at slow, hold misses by 0.090 ns in
-       metal, and the skew is 0.396 ns after the fallback's repair.
+     - The stage reads the old arrival on the base's extraction and adds a
+       branch to a free trunk whose wiring stays, at the point nearest the
+       gate whose arrival is closest to 0.15 ns after the old one; the gate
+       keeps its own tree, the final extraction includes the branch, and the
+       own clock check measures the skew with the moved registers: 0.297 ns
+       at slow in metal and after the fallback's repair. Still open in
+       metal: hold misses by 0.030 ns at fast on 11 scan inputs of the
+       count (Metal-only ECO, Clock arrival); the fallback closes it.
      - the ECO stage's log; the own clock check and sign-off's hold items at
        the fast corner on release 1.4
    * - DR-55

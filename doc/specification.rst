@@ -1127,10 +1127,8 @@ Change
    spare flip-flop                              Q       its scan net, which also feeds the gate
    spare flip-flop                              RESET_B its tie net, then a net of the core reset
    ``u_evt_build.u_sample_count_gate.u_cell``   GATE    the ``sample_taken`` net, then the spare's Q
-   ``u_evt_build.u_sample_count_gate.u_cell``   CLK     its ``datapath_clk`` leaf, then a ``clk`` net
-   ``u_evt_build.u_sample_count_gate.u_cell``   GCLK    its tree's first buffer, then that buffer's
-                                                        three leaf buffers
-   first buffer of the gate's tree              A       the gate's output, then a spare tie net
+   ``u_evt_build.u_sample_count_gate.u_cell``   CLK     its ``datapath_clk`` leaf, then a branch of a
+                                                        ``clk`` trunk (see Clock arrival)
    spare ``buf_2`` cells, where needed          A, X    their tie nets, then the chain from the
                                                         valid-sample net to the spare's D
    ============================================ ======= ==============================================
@@ -1161,12 +1159,18 @@ Layers
 Routing
    The nets whose pins change lose their wires: the valid-sample net, the
    spares' tie nets, the spare flip-flop's Q net, the new nets of the buffer
-   chain, the ``sample_taken`` net, and the gate's old and new clock nets.
-   They are routed again with every other wire held: in a scratch copy of the
-   base DEF every other net becomes a special net whose wires stand as fixed
+   chain, the ``sample_taken`` net and the gate's old clock net. They are
+   routed again with every other wire held: in a scratch copy of the base DEF
+   every other net becomes a special net whose wires stand as fixed
    rectangles and vias, and the router routes the changed nets alone. Their
    new wiring is then copied into the base DEF, where every other net keeps
-   its own. A marker of the router that pairs a changed net with a held one
+   its own. The gate's new clock net keeps its wiring and gains a branch
+   (see Clock arrival): in the scratch copy its wire is cut for 1.8 um at the
+   tap, a block pin of a branch net stands in the cut (0.8 um long, the
+   wire's width, 0.5 um from each cut end), and the router wires the gate's
+   clock pin to that pin; the branch's wires are then added to the trunk's
+   own, and the router's markers between the branch and its own trunk, one
+   net in the layout, are set aside. A marker of the router that pairs a changed net with a held one
    adds the held net to the changed ones, and the round is repeated, at most
    three times. A marker between two changed nets leaves the spare buffer
    beside it out, and the stage maps the change again, at most three times;
@@ -1179,31 +1183,48 @@ Clock arrival
    closed. The gate's old clock arrives at 2.07 ns at slow, a level above the
    registers' leaves, and every free net that arrives that early near it is a
    trunk of the ``clk`` tree. Routed again with a new pin, such a trunk moves
-   its whole subtree, and the wire to the gate adds its own delay and slew.
-   The stage therefore reads the old arrival on the base's extraction and
-   takes the free net whose nearest pin sees the clock closest to 0.15 ns
-   after it, among the nets within 300 um of the gate with room under the
-   fanout limit, leaving out the SRAMs' branch. The first buffer of the
-   gate's own tree leaves the path, and the gate drives that buffer's three
-   leaf buffers itself, which is meant to make up for the later tap. The
-   flow's gate and sign-off then time the paths that cross the two branches,
-   from the count to the window-start register (``open_count``), from
+   its whole subtree (the record of release 1.4 gives three such attempts,
+   with the registers 0.27 to 0.37 ns late). The stage therefore keeps the
+   trunk's wiring and adds a branch to the gate, and the gate keeps its own
+   tree. It reads the old arrival on the base's extraction, finds the point
+   of each free net's wiring nearest the gate, at least 2 um from the ends of
+   its segment, from the net's vias and from its other wires, takes the
+   arrival at the net's pin nearest that point, and chooses the point within
+   300 um of the gate whose arrival is closest to 0.15 ns after the old one,
+   among the nets with room under the fanout limit, leaving out the SRAMs'
+   branch. The registers then stand at most that much later, within the
+   latest leaves of the base (0.196 ns after their old arrival). The flow's
+   gate and sign-off then time the paths that cross the two branches, from
+   the count to the window-start register (``open_count``), from
    ``sample_seen`` to the gate, and the scan paths into the count's
    registers, at both corners in every mode, and the own clock check
    measures the skew with the moved registers in it.
 
-   This did not close in metal. Once routed, the count's registers arrive
-   0.30 ns later at slow and 0.14 ns later at fast than in the base, and the
-   scan inputs of those registers, whose chain neighbours keep their clock,
-   miss hold by up to 0.090 ns at fast. A spare group holds one delay cell
-   and one buffer, against 20 endpoints. Two other ways of taking the clock
-   did worse (the record of release 1.4 gives all three). Release 1.4
-   therefore repairs timing with new cells (``ECO_LAYERS=all``): every cell of
-   the base stays in its place, the fill cells are removed for the repair and
-   laid again, and the repair adds and sizes cells on extracted wires as the
-   flow's routed repair does. The metal-only target stays open in the
-   sign-off's pending list with its figure, and so does the skew of the
-   count's registers, which the repair does not move.
+   This closes the skew but not hold in metal (``eco_e``). The branch joins
+   ``clknet_7_11_0_clk`` on Metal4 216 um from the gate, where the clock
+   arrives at 2.212 ns at slow. The count's registers arrive 0.173 ns later
+   at slow and 0.080 ns later at fast than in the base, and clk skew stays
+   0.297 ns at slow; outside the count no register's clock moved by more than
+   0.033 ns. The scan inputs of 11 count registers, whose chain neighbours
+   stay below the datapath gate, miss hold by up to 0.030 ns at fast: their
+   capture clock is later, and the two branches now part at
+   ``clknet_leaf_0_clk``, the datapath gate's input, so that the common path
+   credits 0.052 ns of pessimism where it credited about 0.1 ns in the base.
+   Padding those scan inputs would take a delay element for each of 11 to 13
+   pins, and only groups 66 and 75 stand within a spare's reach of the
+   registers: every ``buf_2``, ``dlygate4sd3_1``, ``mux2_1`` and ``xor2_1``
+   of both, with pairs of their inverters and NOR gates as buffers. A tap on
+   a net 0.07 ns earlier (``clknet_7_8_0_clk``, 334 um north, ``eco_f``, with
+   the reach raised to 350 um) was routed round the congested columns north
+   of the gate for about 800 um and broke an antenna rule, which a
+   metal-only change cannot mend.
+
+   Release 1.4 therefore repairs timing with new cells on that change
+   (``ECO_LAYERS=all``): every cell of the base stays in its place, the fill
+   cells are removed for the repair and laid again, and the repair adds and
+   sizes cells on extracted wires as the flow's routed repair does. The
+   metal-only target stays open in the sign-off's pending list with its
+   figure.
 
 Checks
    The stage fails when the router leaves a marker on a changed net after its

@@ -19,8 +19,9 @@ ECO_LAYERS ?= all
 # the longest segment of a buffered ECO wire (the specification's Metal-only
 # ECO)
 ECO_CLOCK_REACH ?= 300
-# Time by which the tap follows the gate's old clock arrival at slow, which
-# the first buffer of the gate's tree, taken out of the path, makes up
+# Time by which the tap may follow the gate's old clock arrival at slow: the
+# count's registers then stay within the latest leaves of the base, 0.196 ns
+# after their old arrival
 ECO_CLOCK_LEAD_NS ?= 0.15
 ECO_SPARE_REACH ?= 250
 ECO_SEGMENT_UM ?= 700
@@ -63,16 +64,17 @@ $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	  $(PNR_RUN) -log $(BUILD_DIR)/metal_eco_$$attempt.log flow/metal_eco.tcl || exit 1; \
 	  for round in 1 2 3; do \
 	    python3 scripts/eco_def.py hold --patched $(BUILD_DIR)/eco_patched.def --nets $(BUILD_DIR)/eco_nets.txt \
-	      --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --out $(BUILD_DIR)/eco_scratch.def || exit 1; \
+	      --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) --branch $(BUILD_DIR)/eco_branch.txt \
+	      --out $(BUILD_DIR)/eco_scratch.def || exit 1; \
 	    ECO_SCRATCH_DEF=$(BUILD_DIR)/eco_scratch.def ECO_ROUTED_DEF=$(BUILD_DIR)/eco_routed.def \
 	      ECO_ROUTE_DRC=$(BUILD_DIR)/eco_scratch_drc.rpt $(PNR_RUN) -log $(BUILD_DIR)/eco_route_$${attempt}_$$round.log flow/eco_route.tcl || exit 1; \
 	    python3 scripts/eco_def.py splice --patched $(BUILD_DIR)/eco_patched.def --routed $(BUILD_DIR)/eco_routed.def \
-	      --nets $(BUILD_DIR)/eco_nets.txt --out $(BUILD_DIR)/eco_spliced.def \
+	      --nets $(BUILD_DIR)/eco_nets.txt --branch $(BUILD_DIR)/eco_branch.txt --out $(BUILD_DIR)/eco_spliced.def \
 	      --drc $(BUILD_DIR)/eco_scratch_drc.rpt --drc-out $(BUILD_DIR)/reports/route_drc.rpt || exit 1; \
 	    test -s $(BUILD_DIR)/reports/route_drc.rpt || break; \
 	    test $$round = 3 && break; \
 	    python3 scripts/eco_def.py widen --patched $(BUILD_DIR)/eco_patched.def --nets $(BUILD_DIR)/eco_nets.txt \
-	      --drc $(BUILD_DIR)/reports/route_drc.rpt --reach 0 > $(BUILD_DIR)/eco_widen.txt || exit 1; \
+	      --drc $(BUILD_DIR)/reports/route_drc.rpt --branch $(BUILD_DIR)/eco_branch.txt --reach 0 > $(BUILD_DIR)/eco_widen.txt || exit 1; \
 	    cat $(BUILD_DIR)/eco_widen.txt; ! grep -q 'no other nets' $(BUILD_DIR)/eco_widen.txt || break; \
 	  done; \
 	  test -s $(BUILD_DIR)/reports/route_drc.rpt || break; \

@@ -241,81 +241,66 @@ proc free_clock {net} {
 }
 
 set reach [dbu $::env(ECO_CLOCK_REACH)]
+# Every net of the free clk tree with room under the fanout limit is a
+# candidate; the point of its wiring nearest the gate is found in the base's
+# DEF, away from the ends of its segment and from its vias
+set file [open [file join $eco_dir eco_clock_nets.txt] w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || $net eq $datapath_leaf || [loads $net] >= 8 || ![free_clock $net]} continue
+  puts $file [$net getName]
+}
+close $file
+lassign [pin_place $gate_clock] gate_x gate_y
+exec python3 scripts/eco_def.py taps --def $::env(ECO_BASE_DIR)/route/final.def \
+  --nets [file join $eco_dir eco_clock_nets.txt] --at [um $gate_x] [um $gate_y] \
+  --out [file join $eco_dir eco_clock_taps.txt] >@ stdout
+
+# The arrival at a tap is that at the net's pin nearest it. Take the tap
+# within the reach whose arrival follows the gate's old arrival by
+# ECO_CLOCK_LEAD_NS, nearest. The trunk keeps its wiring and gains a branch to
+# the gate, so that its other loads keep their clock; the gate keeps its own
+# tree.
 set chosen {}
 set candidates {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || $net eq $datapath_leaf || [loads $net] >= 8} continue
+set file [open [file join $eco_dir eco_clock_taps.txt]]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line] != 6} continue
+  lassign $line name layer x y axis gap_um
+  if {[dbu $gap_um] > $reach} continue
+  set net [$block findNet $name]
   set sink {}
-  set sink_distance {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
-    set gap [distance [pin_place $iterm] [pin_place $gate_clock]]
-    if {$sink_distance eq {} || $gap < $sink_distance} {
-      set sink $iterm
-      set sink_distance $gap
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    set gap [distance [pin_place $iterm] [list $x $y]]
+    if {$sink eq {} || $gap < [lindex $sink 0]} {
+      set sink [list $gap $iterm]
     }
   }
-  if {$sink eq {} || $sink_distance > $reach || ![free_clock $net]} continue
+  set sink [lindex $sink 1]
   set slow [arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] slow]
+  set fast [arrival [[$sink getInst] getName]/[[$sink getMTerm] getName] fast]
   set miss [expr {abs($slow - $::env(ECO_CLOCK_LEAD_NS) - $gate_slow)}]
-  lappend candidates [list $miss [$net getName] [um $sink_distance] $slow [loads $net]]
-  if {$chosen eq {} || $miss < [lindex $chosen 0]} {
-    set chosen [list $miss $net $sink $slow]
-  }
+  lappend candidates [list $miss $name $gap_um $slow $fast $layer $x $y $axis]
 }
-foreach candidate [lrange [lsort -real -index 0 $candidates] 0 9] {
-  puts [format "eco: clock candidate %s, %.0f um from the gate, %.4f ns slow, %d loads" {*}[lrange $candidate 1 end]]
+close $file
+if {$candidates eq {}} {
+  error "eco: no tap on the free clk tree within [um $reach] um of the gate"
 }
-if {$chosen eq {}} {
-  error "eco: no free clk leaf within [um $reach] um of the gate"
+set candidates [lsort -real -index 0 $candidates]
+foreach candidate [lrange $candidates 0 9] {
+  puts [format "eco: clock tap on %s, %.1f um from the gate, %.4f ns slow, %.4f ns fast" {*}[lrange $candidate 1 4]]
 }
-# Take the free net whose nearest pin sees the clock ECO_CLOCK_LEAD_NS after
-# the gate's old arrival, and take the first buffer of the gate's own tree
-# out of the path: the gate then drives that buffer's loads itself, which
-# makes up for the later tap. A trunk that arrives as early as the old clock
-# would be routed again with a new pin and move its whole subtree (eco_c:
-# the count's registers 0.37 ns late), and a tap at the old arrival with
-# its wire left them 0.27 ns late (eco_b).
-set clock_leaf [$block findNet [lindex [lindex [lsort -real -index 0 $candidates] 0] 1]]
-set gate_output [[$gate findITerm GCLK] getNet]
-set first {}
-foreach iterm [$gate_output getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend first [$iterm getInst]
-  }
-}
-if {[llength $first] != 1 || ![string match sg13g2_buf_* [[[lindex $first 0] getMaster] getName]]} {
-  error "eco: the gate's output drives [llength $first] cells, not one buffer"
-}
-set first [lindex $first 0]
-set first_output [[$first findITerm X] getNet]
-set moved_loads {}
-foreach iterm [$first_output getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend moved_loads $iterm
-  }
-}
-if {[llength $moved_loads] > 8} {
-  error "eco: the gate's first buffer drives [llength $moved_loads] loads, over the fanout limit"
-}
-set first_tie {}
-foreach net [$block getNets] {
-  if {[string match spare_*_low_* [$net getName]] && [loads $net] < 8} {
-    set gap [distance [pin_place [lindex [$net getITerms] 0]] [pin_place [$first findITerm A]]]
-    if {$first_tie eq {} || $gap < [lindex $first_tie 0]} {
-      set first_tie [list $gap $net]
-    }
-  }
-}
-set first_tie [lindex $first_tie 1]
-puts [format "eco: gate clock moves to %s; its first buffer %s leaves the path, %d loads move to the gate, its input takes %s" \
-  [$clock_leaf getName] [$first getName] [llength $moved_loads] [$first_tie getName]]
-set clock_tie $gate_output
-set clock_net $first_output
+lassign [lindex $candidates 0] miss tap_name tap_gap tap_slow tap_fast tap_layer tap_x tap_y tap_axis
+set clock_leaf [$block findNet $tap_name]
+puts [format "eco: gate clock branches from %s on %s at (%.3f %.3f), %.1f um away; the old arrival %.4f ns slow, the tap's %.4f" \
+  $tap_name $tap_layer [um $tap_x] [um $tap_y] $tap_gap $gate_slow $tap_slow]
+set file [open [file join $eco_dir eco_branch.txt] w]
+puts $file "eco_clock_branch $tap_name $tap_layer $tap_x $tap_y $tap_axis [$gate getName] CLK"
+close $file
 
 # Make the change
-lappend changed $enable_net $datapath_leaf $clock_leaf $gate_output $first_output $first_tie
-foreach object [concat $changed [list $spare $gate]] {
+lappend changed $enable_net $datapath_leaf
+foreach object [concat $changed [list $spare $gate $clock_leaf]] {
   $object setDoNotTouch 0
 }
 $spare_input disconnect
@@ -339,15 +324,6 @@ $gate_enable disconnect
 $gate_enable connect $spare_output
 $gate_clock disconnect
 $gate_clock connect $clock_leaf
-$first setDoNotTouch 0
-$first_tie setDoNotTouch 0
-foreach iterm $moved_loads {
-  $iterm disconnect
-  $iterm connect $gate_output
-}
-[$first findITerm A] disconnect
-[$first findITerm A] connect $first_tie
-$first_tie setDoNotTouch 1
 $tie_net setDoNotTouch 1
 
 # Take the wires off every net whose pins changed
