@@ -1204,8 +1204,9 @@ Clock arrival
    ``clknet_7_11_0_clk`` on Metal4 216 um from the gate, where the clock
    arrives at 2.212 ns at slow. The count's registers arrive 0.173 ns later
    at slow and 0.080 ns later at fast than in the base, and clk skew stays
-   0.297 ns at slow; outside the count no register's clock moved by more than
-   0.033 ns. The scan inputs of 11 count registers, whose chain neighbours
+   0.297 ns at slow; outside the count the registers' clocks moved by -0.033
+   to +0.042 ns, on the leaf that the gate left and below the tapped trunk.
+   The scan inputs of 11 count registers, whose chain neighbours
    stay below the datapath gate, miss hold by up to 0.030 ns at fast: their
    capture clock is later, and the two branches now part at
    ``clknet_leaf_0_clk``, the datapath gate's input, so that the common path

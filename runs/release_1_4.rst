@@ -8,9 +8,11 @@ base, ``g3``, closes the flow's gate and the own checks. The metal-only change
 did not close: the moved clock gate makes its 20 count registers late, and
 their scan inputs then miss hold at the fast corner. Release 1.4 therefore
 takes the issue's fallback, an ECO with new cells on the base, every base cell
-held in its place. Release 1.4 is not signed off: its own clock check fails
-and its sign-off runs have not been made. The base runs used 8 threads, the
-ECO's mapping and routing 4 and its timing repair 8.
+held in its place. A fourth attempt keeps the wiring of the clock
+trunk and routes only a branch to the gate: the skew closes, and hold misses
+by 0.030 ns in metal alone, so release 1.4 still takes the fallback, now on
+that change. The base runs used 8 threads; the ECO runs of the fallback used
+8, the trials of the metal-only change 4.
 
 Runs
 ----
@@ -64,6 +66,22 @@ Run             What it decided
 ``ci17``        ``.ci/run`` from a clean clone at ``9384c3f``: passed in 1,953 s, the
                 base bit for bit, the ECO's figures as ``eco_all``, equivalence
                 exit 0
+``signoff_base3`` sign-off of ``g3`` with ``--record``, run alone at the base
+                commit: SIGNOFF PASS, 29 checks passed (setup +0.312 ns, hold
+                +0.064 ns, power 108.5 mW, DRC, LVS), 1,882 s; its record is
+                ``runs/signoff_base_g3.csv``
+``eco_e``       metal-only, the gate's clock as a branch of
+                ``clknet_7_11_0_clk``, whose wiring stays: registers 0.173 ns
+                (slow) and 0.080 ns (fast) late, clk skew 0.297 ns, setup
+                +0.085 ns, hold -0.030 ns at fast on 11 scan inputs of the count
+``eco_f``       the same with the reach raised to 350 um and no lead: the branch
+                from ``clknet_7_8_0_clk`` (2.000 ns, 334 um north) detoured about
+                800 um round congested columns and broke an antenna rule; the
+                stage stopped
+``eco_all2``    ``eco_e`` and the timing repair with new cells: flow gate setup
+                +0.067 ns, hold +0.071 ns; own checks pass (clk skew 0.297 ns,
+                utilization 62.45%, hold buffers 1.60%, chains 16 x 826, spares);
+                the method of release 1.4
 =============== =========================================================================
 
 The time base
@@ -176,6 +194,66 @@ new RTL's synthesis, and of that with the RTL, exits 0 (on ``eco_all_c``).
 The own clock check fails: the count registers stand 0.396 ns from the
 earliest register at slow. The repair does not move clocks, so the skew is
 that of the metal-only change.
+
+The branch
+----------
+
+Every metal-only attempt so far routed the gate's new clock net again, and a
+trunk routed again with a new pin moves its whole subtree. ``eco_e`` keeps
+the trunk's wiring as it is. For each free clock net the stage finds the
+point of its wiring nearest the gate, at least 2 um from the ends of its
+segment, from its vias and from its other wires (``eco_def.py taps``), and
+takes the arrival at the net's pin nearest that point. In the scratch copy
+the chosen trunk's wire is cut for 1.8 um at the tap and a block pin of a
+branch net stands in the cut, so that the router wires the gate's clock pin
+to that point and nothing else; the branch's wiring is then added to the
+trunk's in the final DEF, with the router's markers between the branch and
+its own trunk set aside. The gate keeps its first buffer and its tree.
+
+On ``eco_e`` the branch runs 50 um up Metal4 and 164 um along Metal5 from
+``clknet_7_11_0_clk`` at (1817.76, 767.02) um. The count's registers come
+out 0.173 ns later at slow and 0.080 ns later at fast than in the base.
+Outside the count, 323 register clocks moved by more than 5 ps at slow,
+from -0.033 ns (the ``datapath_clk`` leaf that the gate left, routed again)
+to +0.042 ns (leaves below the tapped trunk, which carries the branch's
+load). The own clock check gives clk skew 0.297 ns at slow. The worst
+hold path is the scan path from ``open_count[12]`` to ``sample_count[12]``:
+
+.. code-block:: text
+
+   clkbuf_leaf_0_clk/X           0.429   (common to both branches)
+   ...clkbuf_7_11_0_clk/X         1.056
+   u_sample_count_gate/GCLK       1.233
+   clkbuf_leaf_2__001397_/X       1.378
+   sample_count[12]/CLK           1.379
+   clock uncertainty             +0.050
+   clock reconvergence pessimism -0.052
+   library hold time             -0.094
+   data required                  1.283, arrival 1.253, slack -0.030 (VIOLATED)
+
+In the base the two registers shared the datapath gate's tree, and the
+common path credited about 0.1 ns. Eleven scan inputs of the count miss by
+up to 0.030 ns; padding them needs one delay element each, and only groups
+66 and 75 stand within 250 um of the registers. ``eco_f`` took an earlier
+trunk, ``clknet_7_8_0_clk`` at 2.000 ns, with the reach raised to 350 um:
+its branch found no free Metal4 column north of the gate and ran about
+800 um, and the final check found one net over an antenna rule.
+
+=================================== ============== ============== ==============
+Figure                              ``eco_e``      ``eco_f``      ``eco_all2``
+=================================== ============== ============== ==============
+layers                              metal          metal          all
+tap, distance, arrival at slow      7_11, 216 um,  7_8, 334 um,   as ``eco_e``
+                                    2.212 ns       2.000 ns
+count registers later, slow / fast  0.173 / 0.080  not timed      0.173 / 0.080
+setup, flow's gate                  +0.085 ns      stopped        +0.067 ns
+hold at fast, flow's gate           -0.030 ns      (antenna)      +0.071 ns
+clk skew at slow, own check         0.297 ns                      0.297 ns
+utilization, hold buffers           as ``g3``                     62.45%, 1.60%
+=================================== ============== ============== ==============
+
+The fallback's repair inserted 1,385 hold buffers and 9 setup buffers and
+resized 17 cells, every base cell held in its place.
 
 What was not run
 ----------------

@@ -73,3 +73,7 @@ drc_extra_3,2026-12-25,bc2d0e3,"sign-off (drc) on g2e with the kit's extra rules
 ci15,2026-12-25,7ea9f02,".ci/run from a clean clone, empty HOME",0.067,0.000,0.092,,0,,"base rebuilt bit for bit (360a2618); ECO left spare_39's buffer out after four rounds and closed on the second mapping; flow gate passed; own checks by hand: utilization 62.45%, hold buffers 1.61%, clk skew 0.396 ns (fails); equiv stopped: make route no longer synthesized (fixed in 9384c3f); 2,663 s"
 ci17,2026-12-25,9384c3f,".ci/run from a clean clone, empty HOME",0.067,0.000,0.092,,0,,"passed in 1,953 s: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage, base rebuilt bit for bit, ECO (spare_39 left out, second mapping clean), flow gate, early run, floorplan check, four unit benches, equivalence exit 0"
 signoff_base2,2026-12-25,8f9b51a,sign-off (whole) on g3,0.312,0.000,0.064,0,0,,"29 checks passed (DRC, LVS, slack 96 of 96, power 108.5 mW, drop 0.761%, equiv, gatesim, crossings); record failed on one item, excepted endpoints 18,486 against the 18,496 of release 1.3; 1,565 s"
+signoff_base3,2026-12-25,8f9b51a,sign-off (whole) on g3 with --record,0.312,0.000,0.064,0,0,,"SIGNOFF PASS, 29 passed (DRC, LVS, slack, power 108.5 mW, equiv, gatesim); record written to the base's runs/signoff.csv, kept as runs/signoff_base_g3.csv; 1,882 s"
+eco_e,2026-12-25,620a0da,metal-only ECO on g3 and flow gate,0.085,,-0.030,,0,,"gate clock as a branch of clknet_7_11_0_clk (216 um, 2.212 ns), trunk wiring kept; count registers 0.173 and 0.080 ns late; clk skew 0.297 ns; 11 scan inputs of the count miss hold"
+eco_f,2026-12-25,620a0da,metal-only ECO on g3 (stopped at its final check),,,,,,,"branch from clknet_7_8_0_clk (334 um, 2.000 ns) with reach 350 um: routed about 800 um round congested columns, one net over an antenna rule"
+eco_all2,2026-12-25,620a0da,ECO with new cells on g3 and own checks,0.067,0.000,0.071,,0,,"eco_e repaired with new cells, every base cell held; own checks pass: clk skew 0.297 ns, utilization 62.45%, hold buffers 1.60%, chains 16 x 826, spares"
