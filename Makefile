@@ -434,7 +434,7 @@ ci:
 # Whole build from a clean checkout to GDS, then sign-off and the own checks;
 # SIGNOFF_ARGS takes --record or --release
 signoff:
-	$(MAKE) THREADS=8 gds final-picture
+	$(MAKE) THREADS=8 route gds final-picture
 	$(MAKE) -k THREADS=8 own-checks sim-checks; own=$$?; \
 	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) peak-drop; peak=$$?; \

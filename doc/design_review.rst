@@ -465,13 +465,14 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
        stub's load.
      - medium
      - The stage reads the old arrival on the base's extraction and adds a
-       branch to a free trunk whose wiring stays, at the point nearest the
-       gate whose arrival is closest to 0.15 ns after the old one; the gate
+       branch to a free trunk whose wiring stays, at the point near the gate
+       whose arrival is closest to the old one; the gate
        keeps its own tree, the final extraction includes the branch, and the
-       own clock check measures the skew with the moved registers: 0.297 ns
-       at slow in metal and after the fallback's repair. Still open in
-       metal: hold misses by 0.030 ns at fast on 11 scan inputs of the
-       count (Metal-only ECO, Clock arrival); the fallback closes it.
+       own clock check measures the skew with the moved registers. The
+       first such branch (0.14 ns after the old arrival) missed hold by
+       0.030 ns at fast on 11 scan inputs of the count; release 1.4 takes the
+       tap nearest the old arrival within 400 um (Metal-only ECO, Clock
+       arrival), and closes in metal.
      - the ECO stage's log; the own clock check and sign-off's hold items at
        the fast corner on release 1.4
    * - DR-55

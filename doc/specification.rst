@@ -1152,9 +1152,10 @@ Change
 Layers
    In a metal-only change Metal1 to Metal5 and Via1 to Via4 may change.
    Activ, GatPoly, the contacts, TopVia1, TopMetal1 and above, the pins and
-   the outline stay, and so does every cell's place and orientation. The
-   fallback of release 1.4 (see Clock arrival) keeps every base cell's place
-   and orientation, the pins and the outline, and adds cells.
+   the outline stay, and so does every cell's place and orientation, fill
+   included; release 1.4 is such a change. The fallback (see Clock arrival)
+   keeps every base cell's place and orientation, the pins and the outline,
+   and adds cells.
 
 Routing
    The nets whose pins change lose their wires: the valid-sample net, the
@@ -1190,42 +1191,44 @@ Clock arrival
    of each free net's wiring nearest the gate, at least 2 um from the ends of
    its segment, from the net's vias and from its other wires, takes the
    arrival at the net's pin nearest that point, and chooses the point within
-   300 um of the gate whose arrival is closest to 0.15 ns after the old one,
-   among the nets with room under the fanout limit, leaving out the SRAMs'
-   branch. The registers then stand at most that much later, within the
-   latest leaves of the base (0.196 ns after their old arrival). The flow's
-   gate and sign-off then time the paths that cross the two branches, from
-   the count to the window-start register (``open_count``), from
-   ``sample_seen`` to the gate, and the scan paths into the count's
-   registers, at both corners in every mode, and the own clock check
-   measures the skew with the moved registers in it.
+   400 um of the gate whose arrival is closest to the old one, among the nets
+   with room under the fanout limit, leaving out the SRAMs' branch.
 
-   This closes the skew but not hold in metal (``eco_e``). The branch joins
-   ``clknet_7_11_0_clk`` on Metal4 216 um from the gate, where the clock
-   arrives at 2.212 ns at slow. The count's registers arrive 0.173 ns later
-   at slow and 0.080 ns later at fast than in the base, and clk skew stays
-   0.297 ns at slow; outside the count the registers' clocks moved by -0.033
-   to +0.042 ns, on the leaf that the gate left and below the tapped trunk.
-   The scan inputs of 11 count registers, whose chain neighbours
-   stay below the datapath gate, miss hold by up to 0.030 ns at fast: their
-   capture clock is later, and the two branches now part at
-   ``clknet_leaf_0_clk``, the datapath gate's input, so that the common path
-   credits 0.052 ns of pessimism where it credited about 0.1 ns in the base.
-   Padding those scan inputs would take a delay element for each of 11 to 13
-   pins, and only groups 66 and 75 stand within a spare's reach of the
-   registers: every ``buf_2``, ``dlygate4sd3_1``, ``mux2_1`` and ``xor2_1``
-   of both, with pairs of their inverters and NOR gates as buffers. A tap on
-   a net 0.07 ns earlier (``clknet_7_8_0_clk``, 334 um north, ``eco_f``, with
-   the reach raised to 350 um) was routed round the congested columns north
-   of the gate for about 800 um and broke an antenna rule, which a
-   metal-only change cannot mend.
+   The branch hangs on a buffer of the tree, not on a spare. The tree's
+   buffers are ``buf_8`` and ``buf_16``, whose delay at the slow corner grows
+   by 0.55 and 0.27 ps per fF; 400 um of branch holds about 78 fF (0.194 fF
+   per um), which makes the trunk's other loads 21 to 43 ps later and adds a
+   few picoseconds of wire delay to the gate. A spare's reach (250 um) comes
+   from its much weaker driver and does not bound the branch. The flow's gate
+   and sign-off then time the paths that cross the two branches, from the
+   count to the window-start register (``open_count``), from ``sample_seen``
+   to the gate, and the scan paths into the count's registers, at both
+   corners in every mode, and the own clock check measures the skew with the
+   moved registers in it.
 
-   Release 1.4 therefore repairs timing with new cells on that change
-   (``ECO_LAYERS=all``): every cell of the base stays in its place, the fill
-   cells are removed for the repair and laid again, and the repair adds and
-   sizes cells on extracted wires as the flow's routed repair does. The
-   metal-only target stays open in the sign-off's pending list with its
-   figure.
+   Two branches came first. From ``clknet_7_11_0_clk``, 216 um away and
+   0.14 ns after the old arrival (``eco_e``, with the reach then at 300 um),
+   the registers arrived 0.173 ns later at slow and 0.080 ns later at fast,
+   and 11 of their scan inputs, whose chain neighbours stay below the
+   datapath gate, missed hold by up to 0.030 ns at fast: besides the later
+   capture clock, the two branches now part at ``clknet_leaf_0_clk``, the
+   datapath gate's input, so that the common path credits 0.052 ns of
+   pessimism where it credited about 0.1 ns in the base. From
+   ``clknet_7_8_0_clk``, 334 um north (``eco_f``), the branch found no free
+   column and ran about 800 um, and broke an antenna rule.
+
+   Release 1.4 branches from ``clknet_leaf_12_clk`` (driven by a ``buf_16``)
+   on Metal3 at (2332.88, 855.96) um, 389 um east of the gate, where the
+   clock arrives at 2.038 ns at slow, and the branch runs along Metal5. The
+   figures of the flow's gate and of sign-off are in the README and the
+   record of release 1.4.
+
+   The fallback, ``ECO_LAYERS=all``, stays in the flow for a change that
+   metal cannot close: every cell of the base stays in its place, the fill
+   cells are removed, the repair adds and sizes cells on extracted wires as
+   the flow's routed repair does, and the fill is laid again. On ``eco_e`` it
+   closed with setup +0.067 ns and hold +0.071 ns and 1,385 hold buffers
+   (``eco_all2``).
 
 Checks
    The stage fails when the router leaves a marker on a changed net after its

@@ -12,17 +12,16 @@ BASE_DIR := build/base
 BASE_BUILD := $(BASE_DIR)/src/build/flow
 ECO_BASE_DIR ?= $(BASE_BUILD)
 # Layers that the ECO may change: metal, or all with new cells for the
-# timing repair (the fallback, while the metal-only change misses hold)
-ECO_LAYERS ?= all
+# timing repair (the fallback, which release 1.4 no longer needs)
+ECO_LAYERS ?= metal
 
-# Reach of the gate's new clock net, the reach of a spare and
-# the longest segment of a buffered ECO wire (the specification's Metal-only
-# ECO)
-ECO_CLOCK_REACH ?= 300
-# Time by which the tap may follow the gate's old clock arrival at slow: the
-# count's registers then stay within the latest leaves of the base, 0.196 ns
-# after their old arrival
-ECO_CLOCK_LEAD_NS ?= 0.15
+# Reach of the clock branch to the gate, the reach of a spare and the
+# longest segment of a buffered ECO wire (the specification's Metal-only
+# ECO). The branch hangs on a buffer of the clock tree, not on a spare.
+ECO_CLOCK_REACH ?= 400
+# Time by which the tap should follow the gate's old clock arrival at slow:
+# the tap nearest the old arrival
+ECO_CLOCK_LEAD_NS ?= 0
 ECO_SPARE_REACH ?= 250
 ECO_SEGMENT_UM ?= 700
 export ECO_BASE_DIR ECO_CLOCK_REACH ECO_CLOCK_LEAD_NS ECO_SPARE_REACH ECO_SEGMENT_UM

@@ -23,9 +23,8 @@ gds = "build/flow/route/final.gds"
 # removed for the repair and laid again
 [frozen]
 start = "build/base/src/build/flow/route/final.def"
-keep = ["placement", "pins", "pin_order", "outline"]
-except = ["FILLER_*"]
-reason = "the sample count moves to the free clock on spare cells; the timing repair adds buffers in the fill's sites, so the fill cells are laid again"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the sample count moves to the free clock on spare cells, in the metal layers alone"
 
 # Modes
 [[mode]]
