@@ -456,6 +456,12 @@ pnr-script:
 	$(PNR_RUN) -log $(basename $(SCRIPT)).log $(SCRIPT)
 FORCE:
 
+# Worst setup and hold paths through each spare that the ECO put to use, the
+# count's clock gate and its registers, on the extracted final layout
+.PHONY: eco-paths
+eco-paths: $(BUILD_DIR)/reports/route_checks.txt
+	$(PNR_RUN) -log $(BUILD_DIR)/eco_paths.log flow/eco_paths.tcl
+
 # The ten worst setup and hold endpoints of a sign-off run, from its reports
 WORST_RUN ?= build/signoff_full
 .PHONY: worst-endpoints

@@ -241,12 +241,14 @@ clocked by ``clk``, their resets tied high, and they sit in the scan chains
 like any other flip-flop, capturing 0. The instance names begin with
 ``spare_``, and the specification's section Spare cells gives the plan.
 
-Release 1.4 is an ECO of its base layout ``g3``: four spare cells took over
-the new register and the buffers of its long wire. Its timing repair then
-added cells as well, so release 1.4 changes all layers, with every cell of
-the base in its place. The chip's test patterns must be generated again from
-release 1.4's netlist, because the new register captures the valid-sample
-input in the capture mode and the sample count now takes the free clock.
+Release 1.4 is a metal-only ECO of its base layout ``g3``: four spare cells
+took over the new register and the buffers of its long wire, the count's
+clock gate took a branch of the free clock tree, and 15 nets were routed
+again on Metal1 to Metal5. Every cell of the base, fill included, keeps its
+place, and the base layers, pins and outline are those of ``g3``. The chip's
+test patterns must be generated again from release 1.4's netlist, because
+the new register captures the valid-sample input in the capture mode and
+the sample count now takes the free clock.
 
 Density and fill
 ----------------

@@ -3,16 +3,16 @@ Release 1.4: the time base through a self-test, spare cells and the ECO
 
 Release 1.4 moves the sample count behind the event time to the free clock,
 so that a self-test no longer leaves the module's event times late, and
-carries that change as an ECO into a new base layout with spare cells. The
-base, ``g3``, closes the flow's gate and the own checks. The metal-only change
-did not close: the moved clock gate makes its 20 count registers late, and
-their scan inputs then miss hold at the fast corner. Release 1.4 therefore
-takes the issue's fallback, an ECO with new cells on the base, every base cell
-held in its place. A fourth attempt keeps the wiring of the clock
-trunk and routes only a branch to the gate: the skew closes, and hold misses
-by 0.030 ns in metal alone, so release 1.4 still takes the fallback, now on
-that change. The base runs used 8 threads; the ECO runs of the fallback used
-8, the trials of the metal-only change 4.
+carries that change as a metal-only ECO into a new base layout with spare
+cells. The base, ``g3``, closes the flow's gate, the own checks and sign-off
+(``signoff_base3``). Three attempts that routed the gate's new clock net
+again left its registers 0.27 to 0.37 ns late, because a trunk routed again
+moves its whole subtree. Keeping the trunk's wiring and routing only a
+branch to the gate closed the skew (``eco_e``), and a tap nearest the old
+arrival closed hold as well (``eco_g``): release 1.4 changes the metal layers
+alone. The fallback with new cells, which an earlier state of this record
+chose, stays in the flow and is recorded below. The base runs and the
+release's sign-off used 8 threads, the trials of the ECO 4.
 
 Runs
 ----
