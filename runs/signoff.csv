@@ -11,16 +11,16 @@ irkutskel_dpp,bench_mbist_window_start_ns,3336.1
 irkutskel_dpp,bench_table_wait_cycles,54
 irkutskel_dpp,bench_workload_window_end_ns,1.3717e+06
 irkutskel_dpp,bench_workload_window_start_ns,778690
-irkutskel_dpp,cell_area_um2,2.1775e+06
-irkutskel_dpp,core_area_um2,6.16548e+06
-irkutskel_dpp,die_area_um2,6.27682e+06
-irkutskel_dpp,excepted_endpoints,18496
+irkutskel_dpp,cell_area_um2,2.20178e+06
+irkutskel_dpp,core_area_um2,6.21381e+06
+irkutskel_dpp,die_area_um2,6.32559e+06
+irkutskel_dpp,excepted_endpoints,18492
 irkutskel_dpp,exceptions,25
-irkutskel_dpp,hold_slack_ns,0.082281
+irkutskel_dpp,hold_slack_ns,0.063753
 irkutskel_dpp,max_delays_ns,116.666
 irkutskel_dpp,period_ns,6.666
-irkutskel_dpp,power_mw,108.741
-irkutskel_dpp,setup_slack_ns,0.184118
-irkutskel_dpp,synth_cells,129428
-irkutskel_dpp,timed_endpoints,155991
-irkutskel_dpp,wire_length_um,9.9615e+06
+irkutskel_dpp,power_mw,108.539
+irkutskel_dpp,setup_slack_ns,0.312228
+irkutskel_dpp,synth_cells,129521
+irkutskel_dpp,timed_endpoints,156562
+irkutskel_dpp,wire_length_um,9.93336e+06
