@@ -330,7 +330,9 @@ scan test models    ``irkutskel_dpp_shift_slow.lib``,             the same block
 netlist             ``irkutskel_dpp.v``                           without the physical-only cells (fill)
 physical netlist    ``irkutskel_dpp_physical.v``                  every placed cell
 parasitics          ``irkutskel_dpp_typ.spef``, ``_slow.spef``,   extracted at nominal capacitance, and scaled
-                    ``_fast.spef``                                by 1.12 and 0.88 as sign-off reads the corners
+                    ``_fast.spef``                                by 1.12 and 0.88 as sign-off reads the corners;
+                                                                  the outputs of unused spares drive no net and
+                                                                  carry none (1,519 in release 1.4)
 constraints         ``irkutskel_dpp_func.sdc``, ``_shift.sdc``,   each mode's constraints in plain SDC, as the
                     ``_capture.sdc``, ``_tap.sdc``, ``_bist.sdc`` layout was timed
 scan chains         ``irkutskel_dpp_chains.json``                 the scan-chain description of the routed layout

@@ -24,12 +24,40 @@ set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers}
 if {[llength $counts] != 4} {
   error "no annotation counts in $annotation"
 }
-foreach {line count} $counts {
-  if {$count} {
-    error "$line at $corner, listed in $annotation"
+# A driver whose net has no load, such as the output of an unused spare
+# cell, has no parasitics to carry: extraction writes no net of one pin.
+# Every other unannotated driver fails the check.
+set listed 0
+set unloaded 0
+foreach line [split $text "\n"] {
+  if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
+  incr listed
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unread driver $name in $annotation"
   }
+  set loads 0
+  if {$net ne "" && $net ne "NULL"} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads} {
+    error "$name drives $loads loads and has no parasitics at $corner, listed in $annotation"
+  }
+  incr unloaded
 }
-puts "handoff timing: every driver annotated from $::env(HANDOFF_SPEF)"
+set total 0
+foreach {line count} $counts {
+  incr total $count
+}
+if {$total != $listed} {
+  error "$annotation counts $total unannotated drivers and lists $listed"
+}
+puts "handoff timing: every driver with a load annotated from $::env(HANDOFF_SPEF); $unloaded drivers without a load have none"
 
 # Make each mode a scene of this corner
 # Read every mode's constraints before the first scene: sta 3.1.0 gave each
