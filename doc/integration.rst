@@ -259,32 +259,33 @@ fill must bring each layer within the kit's density rules. Run the fill on
 the merged GDS, where it sees the block's own shapes, because the abstract
 blocks Metal1 to TopMetal1 over the whole die.
 
-The kit's density deck measured release 1.3's layout ``g2e`` as follows, over
-its outline of 6,276,822 um2 and in 28 windows of 800 x 800 um at a step of
-400 um. A window is named by its south-west corner in um.
+The kit's density deck measured release 1.4's layout as follows (run
+``density_14``), over its outline of 6,325,594 um2 and in windows of
+800 x 800 um at a step of 400 um. A window is named by its south-west corner
+in um. Release 1.3's ``g2e`` gave the same picture within 0.3 points.
 
 ========= ====== ========= ======================= =============== ========== ====================================
 Layer     Block  Rule      Lowest window           Highest window  Window     Fill must add over the block
                                                                    rule
 ========= ====== ========= ======================= =============== ========== ====================================
-Activ     35.56% 35 to 55% 34.68% (2369, 1181)     36.67%          25 to 65%  nothing
-GatPoly   22.85% 15% min                                                      nothing
-Metal1    31.95% 35 to 60% 29.38% (2369, 0)        35.36%          25 to 75%  191,443 um2 (3.05 points)
-Metal2    17.32% 35 to 60% 10.58% (0, 1181)        25.65%          25 to 75%  1,109,742 um2 (17.68 points)
-Metal3    22.69% 35 to 60% 11.92% (0, 0)           33.41%          25 to 75%  772,677 um2 (12.31 points)
-Metal4    19.46% 35 to 60% 10.37% (0, 0)           30.41%          25 to 75%  975,418 um2 (15.54 points)
-Metal5    27.30% 35 to 60% 19.78% (0, 0)           34.48%          25 to 75%  483,315 um2 (7.70 points)
-TopMetal1 20.95% 25 to 70%                                                    254,211 um2 (4.05 points)
-TopMetal2 0%     25 to 70%                                                    1,569,206 um2 (25 points)
+Activ     35.45% 35 to 55% 34.56% (2381, 1188)     36.50%          25 to 65%  nothing
+GatPoly   22.77% 15% min                                                      nothing
+Metal1    31.89% 35 to 60% 29.35% (2381, 0)        35.20%          25 to 75%  196,726 um2 (3.11 points)
+Metal2    17.32% 35 to 60% 10.77% (0, 1188)        25.21%          25 to 75%  1,118,365 um2 (17.68 points)
+Metal3    22.46% 35 to 60% 11.59% (0, 0)           33.02%          25 to 75%  793,229 um2 (12.54 points)
+Metal4    19.30% 35 to 60% 10.50% (0, 0)           30.03%          25 to 75%  993,118 um2 (15.70 points)
+Metal5    27.21% 35 to 60% 19.98% (0, 0)           34.01%          25 to 75%  492,764 um2 (7.79 points)
+TopMetal1 21.12% 25 to 70%                                                    245,433 um2 (3.88 points)
+TopMetal2 0%     25 to 70%                                                    1,581,398 um2 (25 points)
 ========= ====== ========= ======================= =============== ========== ====================================
 
 No layer reaches a maximum, in total or in any window, so the fill only
 adds. Metal1 to Metal5 and both top metals are under their global minimum.
 Metal2 to Metal5 also have windows under the window minimum of 25%: 26, 12,
-20 and 6 of the 28 windows, the worst of them 14.42, 13.08, 14.63 and 5.22
+20 and 6 of the 28 windows, the worst of them 14.23, 13.41, 14.50 and 5.02
 points short, with the lowest windows on the west edge. The fill must
 therefore cover the whole block rather than only reach the global figure.
-Activ is 0.56 points over its global minimum and every Activ window is over
+Activ is 0.45 points over its global minimum and every Activ window is over
 25%, so the block needs no Activ fill, but it adds little margin to the
 chip's. TopMetal2 is the chip's own layer, and the chip's grid over the
 block counts toward it.
@@ -295,12 +296,8 @@ metal fill adds to its wires is not in its timing models.
 ``make density`` measures a layout again. It runs the kit's deck with its
 window minimums raised to 100%, so that the deck lists every window, and
 judges each layer against the kit's own limits. The run takes about an hour
-on 4 threads, because the deck measures each listed window on its own.
-
-Release 1.4's layout has not been measured. It holds the same macros and
-grid and about the same cell area, on an outline 0.8% larger, so its figures
-should lie near these; run ``make density`` on it before the chip's fill is
-set up.
+on 4 threads (2,920 s on release 1.4 beside other runs), because the deck
+measures each listed window on its own.
 
 Hand-off views
 --------------

@@ -922,10 +922,11 @@ Decoupling capacitance
    levels. At most 35% of each gap of free sites takes decap, and never its
    last 8 sites, so that the repair on the routed layout keeps room for its
    buffers, and plain fill takes the rest. Decap counts toward utilization no
-   more than fill does. The free sites under that share hold 24,551
-   ``sg13g2_decap_8`` and 21,883 ``sg13g2_decap_4`` cells: 1.26 nF over
-   470,600 um2, with 0.03 mW of leakage. On the decap cells alone the
-   engines' step would droop 177 mV.
+   more than fill does. In release 1.3 the free sites under that share held
+   24,551 ``sg13g2_decap_8`` and 21,883 ``sg13g2_decap_4`` cells: 1.26 nF
+   over 470,600 um2, with 0.03 mW of leakage; release 1.4 holds 46,665 decap
+   cells and 1.255 nF. On the decap cells alone the engines' step would droop
+   about 178 mV.
 
    The block holds more capacitance between its rails than the decap cells.
    Every node that does not switch at the step is held at one rail through a
@@ -934,32 +935,33 @@ Decoupling capacitance
    from ``VDD`` to the substrate on ``VSS``, and the grid adds the plates
    where a strap of one rail crosses a wire of the other. ``make
    decap-model`` computes each of these terms from the routed layout, its
-   nominal extraction and the kit's typical Liberty. On release 1.3's layout
-   ``g2e`` (not yet run on release 1.4):
+   nominal extraction and the kit's typical Liberty. On release 1.4's layout
+   (run ``decap_14``, on the build of ``signoff_22``; release 1.3's ``g2e``
+   gave 4.192 nF in all):
 
    ================================ ======== =========================================================
    Term                             Value    Taken from
    ================================ ======== =========================================================
-   decap cells                      1.263 nF the cell counts of the layout
-   quiescent nodes, pins            0.836 nF the input pin capacitance of the typical Liberty
-   quiescent nodes, wires           1.256 nF the extraction: ground capacitance, and the coupling
+   decap cells                      1.255 nF the cell counts of the layout
+   quiescent nodes, pins            0.841 nF the input pin capacitance of the typical Liberty
+   quiescent nodes, wires           1.232 nF the extraction: ground capacitance, and the coupling
                                              between two quiescent nets once
-   n-well junction, cells           0.504 nF 2.33 mm2 and 1,185 mm of well edge
+   n-well junction, cells           0.508 nF 2.35 mm2 and 1,193 mm of well edge
    n-well junction, SRAMs           0.325 nF 0.77 mm2 and 845 mm of well edge
    grid                             0.008 nF TopMetal1 straps over Metal5 straps and Metal1 rails
                                              of the other rail
-   total                            4.192 nF
+   total                            4.169 nF
    ================================ ======== =========================================================
 
    The step is counted as in the model above: the engines' 3,864 flip-flops,
    the logic that they drive up to the next register, and the gated clock
    trees below the four engine gates (599 nets, 595 buffers) switch. Every
    other clock net is counted as switching too, because the free clock
-   toggles at every edge. That leaves 100,188 of the 150,600 nets quiescent,
-   with 74.7% of the node capacitance. A coupling from a quiescent net to a
+   toggles at every edge. That leaves 74.6% of the node capacitance on
+   quiescent nets (74.7% on ``g2e``). A coupling from a quiescent net to a
    switching one is left out, because the switching net drives charge into
    it. Weighted by capacitance, the quiescent nets toggle in 4.1% of the
-   cycles of the workload's full-rate window and are high 45.8% of the time.
+   cycles of the workload's full-rate window and are high 46.0% of the time.
 
    The n-well junction follows the kit's only model of an n-type well to the
    substrate, the outer diode of its isolation box (``ddnwpsub``), at its
@@ -982,9 +984,9 @@ Decoupling capacitance
    ===================================== ========= ========
    Capacitance counted                   Total     Droop
    ===================================== ========= ========
-   decap cells alone                     1.263 nF  177 mV
-   every quiescent node in full          4.192 nF  53.3 mV
-   half of each quiescent node           3.146 nF  71.0 mV
+   decap cells alone                     1.255 nF  178 mV
+   every quiescent node in full          4.169 nF  53.6 mV
+   half of each quiescent node           3.132 nF  71.3 mV
    ===================================== ========= ========
 
    The block's own capacitance triples the decap cells' figure, but the step
@@ -1097,8 +1099,10 @@ Clock, reset and scan
 
 Power
    No spare switches except the flip-flops' clocks. The 117 flip-flops load
-   the free tree like 117 ungated registers, and the README gives their share
-   of the base's sign-off power.
+   the free tree like 117 ungated registers, 0.9% of the block's flip-flops.
+   Sign-off's power of the base (108.5 mW, ``signoff_base3``) is 0.2 mW
+   under release 1.3's 108.7 mW on a layout with them; their own share was
+   not separated.
 
 Metal-only ECO
 --------------

@@ -81,7 +81,37 @@ Run             What it decided
 ``eco_all2``    ``eco_e`` and the timing repair with new cells: flow gate setup
                 +0.067 ns, hold +0.071 ns; own checks pass (clk skew 0.297 ns,
                 utilization 62.45%, hold buffers 1.60%, chains 16 x 826, spares);
-                the method of release 1.4
+                the fallback, not released
+``eco_g``       metal-only, the reach at 400 um and no lead: the branch from
+                ``clknet_leaf_12_clk`` (389 um east, 2.038 ns) passed the flow's
+                gate, setup +0.046 ns, hold +0.035 ns; a later make of the own
+                checks in the same folder without those settings built the
+                defaults again over it, so the own checks went to ``eco_g2``
+``eco_g2``      ``eco_g`` again in a folder of its own, with the own checks: flow
+                gate as ``eco_g``; clk skew 0.297 ns, utilization 62.03%, hold
+                buffers 1.16%, chains 16 x 826, spares; sign-off's frozen check
+                on its DEF: base layers, pins, pin order and outline unchanged,
+                0 cells added, removed, resized or moved, 15 nets rerouted
+``signoff_21``  ``make signoff --record`` from a clean clone at ``620a0da`` (the
+                fallback): killed when memory ran out beside ``eco_g2`` and the
+                extra DRC run, after the base, ECO, GDS and own checks; its
+                sign-off had also found no synthesis for equivalence, which
+                ``make signoff`` now builds
+``signoff_22``  ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+                ``ba140eb`` with an empty HOME, the metal-only ECO: base rebuilt
+                bit for bit, own checks and netlist simulations passed,
+                SIGNOFF PASS with 30 checks (frozen among them), 3,546 s; its
+                last step, ``make peak-drop``, stopped when the disk filled and
+                was run again on its own (``peak_22``)
+``peak_22``     ``make peak-drop`` on the same build: the self-test's window draws
+                179.4 mW, static drop 1.270% VDD and 1.285% VSS (limit 1.6%,
+                the full-rate window's, under the 2% of the peak); 673 s
+``signoff_23``  release run, ``signoff run signoff/irkutskel_dpp.toml --release``
+                with its own ``--out`` on ``signoff_22``'s build: SIGNOFF PASS, 31
+                checks passed (record 27 of 27 against the new record), 1,546 s
+``drc_extra_g3`` ``make drc-extra`` on the base ``g3`` at its commit: 862 rules of
+                the kit's deck with its extra rules, 0 violations, 4,606 s on
+                one core
 =============== =========================================================================
 
 The time base
@@ -239,32 +269,151 @@ trunk, ``clknet_7_8_0_clk`` at 2.000 ns, with the reach raised to 350 um:
 its branch found no free Metal4 column north of the gate and ran about
 800 um, and the final check found one net over an antenna rule.
 
-=================================== ============== ============== ==============
-Figure                              ``eco_e``      ``eco_f``      ``eco_all2``
-=================================== ============== ============== ==============
-layers                              metal          metal          all
-tap, distance, arrival at slow      7_11, 216 um,  7_8, 334 um,   as ``eco_e``
-                                    2.212 ns       2.000 ns
-count registers later, slow / fast  0.173 / 0.080  not timed      0.173 / 0.080
-setup, flow's gate                  +0.085 ns      stopped        +0.067 ns
-hold at fast, flow's gate           -0.030 ns      (antenna)      +0.071 ns
-clk skew at slow, own check         0.297 ns                      0.297 ns
-utilization, hold buffers           as ``g3``                     62.45%, 1.60%
-=================================== ============== ============== ==============
+=================================== ============== ============== ============== ==============
+Figure                              ``eco_e``      ``eco_f``      ``eco_all2``   ``eco_g2``
+=================================== ============== ============== ============== ==============
+layers                              metal          metal          all            metal
+tap, distance, arrival at slow      7_11, 216 um,  7_8, 334 um,   as ``eco_e``   leaf_12,
+                                    2.212 ns       2.000 ns                      389 um,
+                                                                                 2.038 ns
+count registers later, slow / fast  0.173 / 0.080  not timed      0.173 / 0.080  0.018 / 0.015
+                                                                                 (release)
+setup, flow's gate                  +0.085 ns      stopped        +0.067 ns      +0.046 ns
+hold at fast, flow's gate           -0.030 ns      (antenna)      +0.071 ns      +0.035 ns
+clk skew at slow, own check         0.297 ns                      0.297 ns       0.297 ns
+utilization, hold buffers           as ``g3``                     62.45%, 1.60%  62.03%, 1.16%
+=================================== ============== ============== ============== ==============
+
+On the released layout (``signoff_22``'s build, the same branch) the gate's
+clock arrives 0.018 ns later at slow and 0.017 ns later at fast than in the
+base, and the count's registers 0.018 and 0.015 ns later (means of the early
+and late arrivals of the flow's timing); the count's worst scan input keeps
+0.040 ns of hold at fast. The branch loads ``clknet_leaf_12_clk``, which feeds
+engine registers of bin 1; the flow's worst setup endpoint moved to
+``g_bin[1].u_lk_engine.square[7][11]`` at +0.046 ns.
 
 The fallback's repair inserted 1,385 hold buffers and 9 setup buffers and
 resized 17 cells, every base cell held in its place.
 
+Sign-off of release 1.4
+-----------------------
+
+``signoff_22`` ran ``make signoff SIGNOFF_ARGS=--record`` in a clean clone
+of ``ba140eb``: the base rebuilt from ``8f9b51a`` with the DEF checksum of
+``g3``, the ECO chose the branch of ``eco_g`` again at 8 threads, and the
+flow's gate read setup +0.046 ns and hold +0.035 ns. Excerpts:
+
+.. code-block:: text
+
+   area: PASS hold buffers 1.16% of the cell area (limit 2.0%)
+   area: PASS core utilization 62.03% (band 61.5% to 62.5%)
+   clocks: clk at slow: 12929 registers, insertion 2.576 to 2.873 ns (mean 2.641), skew 0.297 ns (limit 0.3)
+   scan chains: lengths 826 to 826, spread 0.00% (limit 1.0%)
+   spares: PASS every group complete, every logic cell within 250 um of one
+   pass  test length: 8246 clk cycles from the TAP update to the end seen on STATUS, limit 10000
+   the self-test draws 179.74 mW, 1.633 times the 110.09 mW at full rate, and sets the peak
+   PASS  frozen       4 of 4 items passed
+   figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=15
+   PASS  gatesim      24 of 24 items passed   (final/test=mbist_time passes from seed1, seed2, seed3, ones)
+   PASS  mutants      2 of 2 items passed     (26 of 30, 20 of 20)
+   PASS  coverage     3 of 3 items passed     (lines 99.117%, branches 97.46%)
+   PASS  slack        96 of 96 items passed
+   PASS  power        5 of 5 items passed     (108.5 mW)
+   PASS  ir           2 of 2 items passed     (0.761% VDD, 0.697% VSS)
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS irkutskel_dpp: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ten worst endpoints (``make worst-endpoints WORST_RUN=build/signoff_full``):
+
+.. code-block:: text
+
+   setup: the 10 worst endpoints of 330 paths in 15 reports of build/signoff_full
+   0.3122  tdo_en  tck  shift/slow capture/slow
+   0.3283  tdo  tck  shift/slow capture/slow
+   0.3685  g_chan[2].u_chan_fe.tail[17]$_DFF_PP0_  clk  func/slow tap/slow bist/slow
+   0.3799  g_chan[2].u_chan_fe.tail[23]$_DFF_PP0_  clk  func/slow tap/slow bist/slow
+   0.3820  g_bin[0].u_tab_bin.field_men[4]$_DFF_PP0_  path delay  tap/slow
+   0.3820  g_bin[0].u_tab_bin.field_wen[4]$_DFF_PP0_  path delay  tap/slow
+   0.3821  g_bin[0].u_tab_bin.field_ren$_DFF_PP0_  path delay  tap/slow
+   0.3864  g_bin[1].u_lk_engine.square[7][11]$_DFF_P_  clk  func/slow tap/slow bist/slow
+   0.3871  g_bin[0].u_tab_bin.bist_wen$_DFF_PP0_  path delay  tap/slow
+   0.3920  g_chan[2].u_chan_fe.gain_term[25]$_DFF_P_  clk  func/slow tap/slow bist/slow
+   hold: the 10 worst endpoints of 255 paths in 15 reports of build/signoff_full
+   0.0638  g_bin[1].u_tab_bin.u_lv_sram.u_macro  clk  func/fast shift/fast capture/fast tap/fast bist/fast
+   0.1415  g_bin[1].u_tab_bin.g_row[1].u_sram.u_macro  clk  func/typ shift/typ capture/typ tap/typ bist/typ
+   0.1451  g_bin[1].u_tab_bin.g_row[0].u_sram.u_macro  clk  func/typ shift/typ capture/typ tap/typ bist/typ
+   0.1535  u_evt_fmt.u_sram.u_macro  clk  func/typ shift/typ capture/typ tap/typ bist/typ
+   0.1593  u_reg_port.bridge_wdata[49]$_DFFE_PP_  clk_reg  func/fast shift/fast capture/fast tap/fast bist/fast
+   0.1607  g_bin[3].u_tab_bin.g_row[2].u_sram.u_macro  clk  func/typ shift/typ capture/typ tap/typ bist/typ
+   0.1613  u_reg_port.bridge_wdata[35]$_DFFE_PP_  clk_reg  func/fast shift/fast capture/fast tap/fast bist/fast
+   0.1619  scan_lockup_1_1  clk_reg  func/fast shift/fast capture/fast tap/fast bist/fast
+   0.1637  u_reg_port.staged_low[28]$_DFFE_PP0P_  clk_reg  func/fast shift/fast capture/fast tap/fast bist/fast
+   0.1727  u_reg_port.bridge_wdata[1]$_DFFE_PP_  clk_reg  func/fast shift/fast capture/fast tap/fast bist/fast
+
+The paths through the ECO's cells, in the flow's timing of the same layout
+(``make eco-paths``, worst setup at slow and hold at fast):
+
+.. code-block:: text
+
+   ECO cells: spare_31_buf_2_10, spare_49_buf_2_10, spare_57_buf_2_10, spare_66_sdfrbpq_1_13
+              and u_evt_build.u_sample_count_gate.u_cell
+   spare_31/49/57_buf_2_10/X (valid-sample wire)   setup +3.526 ns   hold +0.653 ns
+   spare_66_sdfrbpq_1_13/Q (sample_seen)            setup +4.867 ns   hold +0.194 ns
+   count gate GATE                                  setup +4.867 ns   hold +0.338 ns
+   count registers D and SCD                        setup +2.166 ns   hold +0.040 ns
+
+The count registers' worst hold path is the scan path from
+``open_count[12]``; the two clock branches part at ``clkbuf_leaf_0_clk``:
+
+.. code-block:: text
+
+   launch  clkbuf_leaf_0_clk/X 0.377 .. u_open_count_gate/GCLK 0.987 .. open_count[12]/CLK 1.106
+           open_count[12]/Q 1.253 -> sample_count[12]/SCD 1.253
+   capture clkbuf_leaf_0_clk/X 0.429 .. clkbuf_6_10__f_clk/X 0.955 .. clkbuf_leaf_12_clk/X 1.020
+           u_sample_count_gate/GCLK 1.163 .. clkbuf_leaf_2__001397_/X 1.308 .. sample_count[12]/CLK 1.310
+           uncertainty +0.050, reconvergence pessimism -0.052, library hold -0.094
+   required 1.213, arrival 1.253, slack +0.040 (MET)
+
+Hand-off, density, extra rules and decap
+----------------------------------------
+
+``make handoff`` on ``signoff_22``'s build (``handoff_14``) stopped at its
+read-back of the SPEF: 1,519 drivers had no parasitics, every one the output
+of an unused spare, which drives no net. The read-back now accepts an
+unannotated driver only when its net has no load and fails on any other; a
+copy of the slow SPEF without the net of ``adc_data[0]`` made it fail
+(``adc_data[0] drives 1 loads and has no parasitics at slow``). Run again,
+every view was written and read back (pins, Liberty, netlist, SDC, GDS,
+chains, timing, drop maps), 328 s. The timing read back from the views in
+the functional mode gives setup +0.047 ns at slow and hold +0.035 ns at
+fast, the flow's figures.
+
+The kit's density check on the released layout (``density_14``, ``make
+density``, 2,920 s at 4 threads): Activ 35.45% and GatPoly 22.77% meet their
+rules; Metal1 31.89%, Metal2 17.32%, Metal3 22.46%, Metal4 19.30%, Metal5
+27.21%, TopMetal1 21.12% and TopMetal2 0% are under their minimum, and
+Metal2 to Metal5 have 26, 12, 20 and 6 windows under 25%. The chip's fill
+must add 3.11 (Metal1) to 17.68 (Metal2) points, and 25 on TopMetal2; the
+integration notes give the table.
+
+The kit's extra DRC rules on the released layout (``drc_extra_14``, ``make
+drc-extra`` on ``signoff_22``'s build): 862 rules, 0 violations, 4,163 s,
+the SRAMs as black boxes. On the base ``g3`` the same deck found none either
+(``drc_extra_g3``). A first start of it was stopped after 25 minutes, when
+memory ran short beside the release run.
+
+The decap model (``decap_14``) on the released layout: decap cells
+1.255 nF; with the quiescent nodes, n-well and grid 3.132 to 4.169 nF; the
+engines' step droops 53.6 to 71.3 mV against the 36 mV budget, which needs
+6.2 nF. This stays open (specification, Decoupling capacitance).
+
 What was not run
 ----------------
 
-* The base's sign-off was not made with ``--record``, so its record check
-  compared it with release 1.3. The sign-off of release 1.4, the release
-  run and the hand-off were not run.
-* The netlist simulations (``make sim-checks``) and ``make peak-drop`` were
-  not run on either layout.
-* The kit's extra DRC rules ran on release 1.3's ``g2e`` (``drc_extra_3``,
-  ``make drc-extra``): 3 of 3 items passed, in 14,799 s on one core. They
-  were not run on release 1.4, and neither were the density check and the
-  decap model, which ran on ``g2e`` (integration notes, section Density and
-  fill; specification, section Decoupling capacitance).
+* The metal-only change was not run at other thread counts; the ECO repeats
+  exactly at 8 threads (``signoff_22`` and ``ci18`` wrote the same final DEF,
+  SHA-256 ``646c504b...``), and its trials ran at 4.
+* No dynamic drop analysis: the decap model is static charge sharing.
+* The test patterns for the new capture behaviour are the chip's to
+  generate; the block's own scan checks are shift and flush only.

@@ -77,3 +77,15 @@ signoff_base3,2026-12-25,8f9b51a,sign-off (whole) on g3 with --record,0.312,0.00
 eco_e,2026-12-25,620a0da,metal-only ECO on g3 and flow gate,0.085,,-0.030,,0,,"gate clock as a branch of clknet_7_11_0_clk (216 um, 2.212 ns), trunk wiring kept; count registers 0.173 and 0.080 ns late; clk skew 0.297 ns; 11 scan inputs of the count miss hold"
 eco_f,2026-12-25,620a0da,metal-only ECO on g3 (stopped at its final check),,,,,,,"branch from clknet_7_8_0_clk (334 um, 2.000 ns) with reach 350 um: routed about 800 um round congested columns, one net over an antenna rule"
 eco_all2,2026-12-25,620a0da,ECO with new cells on g3 and own checks,0.067,0.000,0.071,,0,,"eco_e repaired with new cells, every base cell held; own checks pass: clk skew 0.297 ns, utilization 62.45%, hold buffers 1.60%, chains 16 x 826, spares"
+eco_g,2026-12-25,620a0da,metal-only ECO on g3 and flow gate,0.046,,0.035,,0,,"branch from clknet_leaf_12_clk (389 um, 2.038 ns) with ECO_CLOCK_REACH=400 and no lead; flow gate passed; its folder was then built again with the defaults by a make of the own checks, so they went to eco_g2"
+eco_g2,2026-12-25,620a0da,metal-only ECO on g3 and own checks,0.046,,0.035,,0,,"eco_g in a folder of its own: own checks pass (clk skew 0.297 ns, utilization 62.03%, hold buffers 1.16%, chains 16 x 826, spares); sign-off frozen check on its DEF: 0 cells changed, 15 nets rerouted"
+signoff_21,2026-12-25,620a0da,make signoff --record from a clean clone (fallback),,,,,,,"killed when memory ran out beside eco_g2 and drc_extra_g3; its sign-off found no synthesis for equivalence (make signoff now builds it)"
+signoff_22,2026-12-25,ba140eb,make signoff --record from a clean clone (metal-only ECO),0.312,0.000,0.064,0,0,2201780,"SIGNOFF PASS, 30 checks (frozen: 0 cells added, removed, resized or moved, 15 nets rerouted); power 108.5 mW, drop 0.761%/0.697%; own checks and netlist simulations pass; flow gate setup +0.046, hold +0.035; peak-drop step stopped on a full disk; 3,546 s"
+peak_22,2026-12-25,ba140eb,make peak-drop on signoff_22's build,,,,,,,"self-test window 179.4 mW, drop 1.270% VDD, 1.285% VSS (limit 1.6%); 673 s"
+drc_extra_g3,2026-12-25,8f9b51a,"sign-off (drc) on g3 with the kit's extra rules (make drc-extra)",,,,,0,,"862 rules, 0 violations, 4,606 s on one core"
+signoff_23,2026-12-25,ba140eb,release run (signoff --release) on signoff_22's build,0.312,0.000,0.064,0,0,2201780,"SIGNOFF PASS with the release bars, 31 checks passed, record 27 of 27; 1,546 s"
+decap_14,2026-12-25,ba140eb,make decap-model on signoff_22's build,,,,,,,"decap cells 1.255 nF; with quiescent nodes, n-well and grid 3.132 to 4.169 nF; droop 53.6 to 71.3 mV against 36 mV (open); 51 s"
+handoff_14,2026-12-25,e1675a9,make handoff on signoff_22's build,,,,,,,"first run stopped at the SPEF read-back on 1,519 unannotated drivers, all unused spare outputs; with the read-back accepting only drivers without a load (it fails on a SPEF without adc_data[0]'s net), every view written and read back; 328 s"
+density_14,2026-12-25,ba140eb,make density on signoff_22's build,,,,,,,"Activ 35.45%, GatPoly 22.77% met; Metal1 31.89%, Metal2 17.32%, Metal3 22.46%, Metal4 19.30%, Metal5 27.21%, TopMetal1 21.12%, TopMetal2 0% under their minimum; fill must add 3.11 to 25 points; 2,920 s at 4 threads"
+ci18,2026-12-25,e1675a9,".ci/run from a clean clone, empty HOME",0.046,,0.035,,0,,"passed in 1,764 s: base bit for bit, metal-only ECO (branch from clknet_leaf_12_clk), flow gate, equivalence exit 0 and the rest of make ci"
+drc_extra_14,2026-12-25,ba140eb,"sign-off (drc) on release 1.4 with the kit's extra rules (make drc-extra)",,,,,0,,"862 rules, 0 violations, 4,163 s; a first start was stopped when memory ran short beside the release run"

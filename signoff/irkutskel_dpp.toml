@@ -16,11 +16,9 @@ synth = "build/flow/synth/irkutskel_dpp.v"
 def = "build/flow/route/final.def"
 gds = "build/flow/route/final.gds"
 
-# Release 1.4 is an ECO of the base layout g3, which make builds from the
-# base commit's history into build/base. The metal-only change left hold and
-# the clock skew open (signoff/pending), so the ECO repairs timing with new
-# cells and keeps every cell of the base in its place; the fill cells are
-# removed for the repair and laid again
+# Release 1.4 is a metal-only ECO of the base layout g3, which make builds
+# from the base commit's history into build/base: the same cells in the same
+# places, fill included, with wires changed on Metal1 to Metal5
 [frozen]
 start = "build/base/src/build/flow/route/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
