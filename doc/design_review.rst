@@ -11,7 +11,9 @@ simulation of the workload. DR-32 to DR-37 close the weaknesses that the
 testbench listed of its own at release 1.1. DR-38 is the clock gating of
 release 1.3, and DR-39 to DR-50 come from the review of its plan. DR-51 to
 DR-62 come from the review of the plan of release 1.4: the sample count on
-the free clock, the spare cells and the metal-only ECO. Each row gives the
+the free clock, the spare cells and the metal-only ECO. DR-63 to DR-78 come
+from the review of the power-integrity plan of release 1.5, and their figures
+were recomputed from release 1.4's layout and sign-off reports. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 
@@ -540,4 +542,247 @@ run that covers it. Bench runs are named by their ``+test`` plusarg.
      - low
      - The paragraph now says that ``adc_valid`` is ignored in reset.
      - ``resets`` and ``reset_lengths``, unchanged
-
+   * - DR-63
+     - The grid recovers within each cycle, so the worst dip comes from the
+       edge that draws the most charge, not from a step. With ideal taps the
+       loop resistance of 0.20 ohm and 3.1 to 4.2 nF give a time constant of
+       0.63 to 0.84 ns, an eighth of the 6.67 ns cycle. A full-rate cycle
+       draws 603 pC (108.5 mW), which gives a dip of 50 to 94 mV below the
+       mean at 4.2 nF for pulses of 2 to 0.5 ns, and 25 to 47 mV if only half
+       of the charge falls in the edge's pulse. The two "none: steady"
+       scenarios are therefore probably the worst, and the selector by the
+       largest rise from one cycle to the next cannot find such an edge. The
+       pulse width is not stated, and the dip changes by a factor of two
+       between 0.5 and 2 ns.
+     - high
+     - Select each window by the largest charge drawn within one pulse of an
+       edge, per region, over the whole workload and MBIST runs. State the
+       pulse base of a cell (its Liberty output transition) and of an SRAM
+       (its typical clock-to-``A_DOUT``), and run once at half and once at
+       double the width. The lumped model either includes the grid's refill
+       or is given as an upper bound, not the decap target.
+     - ``make dynamic-drop`` scenario list with the edge charge of each
+       window; the same run with ``--pulse-scale 0.5`` and ``2``
+   * - DR-64
+     - Self-test start from an idle block. The first group starts with a
+       write on 11 macros (8 x 63.4 + 2 x 18.5 + 33.4 = 578 pJ), which is
+       481 pC at one edge, 2.2 times the engines' 223 pC. By the plan's own
+       rule that needs 481 pC / 36 mV = 13.4 nF, against at most 5.6 nF after
+       the swap (DR-68). The single-node estimate is 40 to 59 mV at 4.2 nF.
+       The plan leaves this step to the dynamic analysis and gives no remedy
+       if decap falls short. Every later cycle of the test draws the same
+       charge, so it is not a one-time step.
+     - high
+     - Add the self-test edge to ``make decap-model``. Plan a remedy that
+       does not depend on decap before the swap starts: split
+       ``sram_clock_root`` into two or three branches whose arrivals differ
+       by about 1 ns within the SRAM hold and read margins, or derate the
+       ``bist`` mode's timing by the measured dip. More groups are not
+       possible, because three groups need 12,288 cycles, which exceeds the
+       10,000-cycle limit.
+     - ``make dynamic-drop`` self-test start and group change;
+       ``make decap-model`` with the self-test edge
+   * - DR-65
+     - The group change at the half is a restart, not a handover. MBIST
+       holds every enable low for one cycle on each side of the
+       ``A_BIST_EN`` change, and with a 0.7 ns time constant the second
+       group's first write (454 pC, in bins 2 and 3) is a separate event. The
+       self-test start is judged "from an idle block", although a test can
+       start while ``adc_valid`` streams. The front ends then run for two
+       more cycles together with the first writes.
+     - medium
+     - Take the start from the ``mbist_traffic`` run, with samples arriving
+       in the first cycles. Judge the group change as the second group's
+       first write, with the datapath already stopped.
+     - ``make dynamic-drop`` on the ``mbist_traffic`` window
+   * - DR-66
+     - The dip is measured below "the cell's own mean over the window".
+       Across a step, that mean depends on how many cycles before and after
+       the step the window holds. For the self-test start the static level
+       moves by 13 mV (group 1 at 77 mW from the Liberty) to 24 mV
+       (sign-off's 141 mW in the SRAMs), so the same layout passes or fails
+       depending on the window.
+     - medium
+     - Measure the dip against the static solve of the current averaged over
+       the same cycle. The lowest supply bound stays as it is.
+     - ``make dynamic-drop`` self-test start with two window lengths, equal
+       within 1 mV
+   * - DR-67
+     - Search start while the front ends are busy. The first read of the 20
+       macros (16 x 49.6 + 4 x 14.2 = 851 pJ, 709 pC) is the largest
+       functional edge, 3.2 times the engines' step. It comes four cycles
+       (about 30 time constants) before the engines' gates open, so it is an
+       event of its own. The lumped model assumes that the macros already
+       draw their current. The window is taken around any search start, so
+       a close of all 16 channels (1,088 close-time registers) in that cycle
+       is not sought.
+     - high
+     - Cover the first read and the engine step each in ``make
+       decap-model``. Take the search start with the largest edge charge in
+       the workload, and add a bench case in which the next event closes in
+       all 16 channels in the search's first read cycle.
+     - ``make dynamic-drop`` search start from the workload scan; the new
+       bench case's window
+   * - DR-68
+     - The swap cannot reach the lumped model's 6.2 nF. Checked against the
+       routed Metal1 wires, patches and Via1 pads of release 1.4 at 0.22 um
+       (conservative),
+       only 61,804 of 89,688 ``fill_8`` (69%) and 15,198 of 31,006 ``fill_4``
+       (49%) can take a decap, which adds 2.47 nF, not 3.74 nF. With the
+       quiescent nodes at half, as the analysis counts them, the total is
+       3.13 + 2.47 = 5.60 nF and the droop is 39.9 mV, over the 36 mV
+       budget. The second offset and the mirror of the ``decap_8`` in a
+       ``fill_8`` gain only 1,042 cells. ``make decap-model`` has no stated
+       pass or fail.
+     - high
+     - State the reachable capacitance in the plan. Make ``make
+       decap-model`` fail over 36 mV. Decide now which remedy of DR-64
+       (clock spread or re-layout) is taken when decap falls short. The swap
+       tries both offsets and the mirror, and applies the row's orientation
+       (``FS`` flips the cell's shapes).
+     - ``make decap-model`` on the swapped layout
+   * - DR-69
+     - A fill site under a routed Metal1 wire or beside a pin-access patch.
+       The ``decap_8`` VDD finger is 0.935 um wide and 2.5 um long, so a
+       wire that runs along its side for more than 1 um needs 0.22 um, not
+       the 0.18 um of a narrow wire. The plan says only "the kit's Metal1
+       spacing".
+     - medium
+     - Use the spacing table by width and parallel run length. Leave the
+       site as fill when any shape fails.
+     - the decap swap's blocked-site case (a wire over the site, and a
+       wire 0.20 um beside the wide finger, both left as fill); sign-off DRC
+   * - DR-70
+     - The swap claims that timing stays that of release 1.4. The decap
+       cells cover 46% of their area with Metal1, against 12% for fill, so
+       every Metal2 wire over a swapped site gains capacitance to the rails
+       and the extraction changes. The read paths held only 0.14 to 0.18 ns
+       of slack in ``route_11``.
+     - medium
+     - Extract the swapped layout again and sign off timing in every mode at
+       both corners. Only equivalence and the ECO's netlist figures carry
+       over.
+     - sign-off timing of release 1.5, with a before-and-after table of WNS
+       and hold
+   * - DR-71
+     - The routed repair and a later ECO that need free sites. The fallback
+       ``ECO_LAYERS=all`` removes fill cells before its repair (1,385 hold
+       buffers in ``eco_all2``), but not the swapped decap. The swap has no
+       rule to keep the last 8 sites of a gap, so after it most gaps keep
+       only ``fill_1`` and ``fill_2``. Decap cannot be removed in a
+       metal-only change, which still works on spares alone.
+     - medium
+     - Name the swapped decap cells with their own prefix. The fallback and
+       any ECO that places cells remove them together with the fill, run the
+       swap again after the repair, and run ``make dynamic-drop`` again.
+     - ``ECO_LAYERS=all`` on the release 1.5 layout with the ``eco_e``
+       change
+   * - DR-72
+     - The frozen check lets a change through. ``logic`` allows resized
+       cells, added buffers and inverter pairs, ``placement`` detects only
+       start cells that move or disappear, and no layer list holds the
+       signal wiring. A buffer placed in a former fill site therefore passes.
+       The exception for fill is safe by name, because no logic instance is
+       named ``FILLER_*`` or ``decap_*`` (0 of 152,820). The present
+       ``[frozen]`` table (start ``g3``, ``base_layers``) fails on the
+       swapped layout, because a fill-to-decap swap changes the base layers.
+       Release 1.5 therefore needs a full mask set, which the plan does not
+       say.
+     - high
+     - Give release 1.5 its own configuration: start from release 1.4's
+       final DEF, keep ``netlist``, ``clock_tree``, ``placement``, ``pins``,
+       ``pin_order`` and ``outline``, with ``except = ["FILLER_*"]`` and its
+       reason, and no routing layer allowed to change. If ``netlist`` counts
+       the added decap cells, keep ``logic`` and hold the figures instead. Expect
+       ``cells_resized``, ``cells_moved`` and ``nets_rerouted`` to be 0 and
+       ``cells_removed`` to equal the swapped fill. Keep release 1.4's
+       metal-only check on the ECO's layout before the swap. State that
+       release 1.5 changes every layer.
+     - sign-off frozen check of release 1.5; a scratch copy with one buffer
+       added in a fill site and one logic cell moved by a site, which must
+       fail
+   * - DR-73
+     - Missing activity, a grid without taps, a layout without decap. Only
+       the missing input is specified. The plan does not say where the taps
+       come from, or what a rail with fewer than six taps, a node with no
+       path to a tap, a window without its step or a missing window marker
+       does. A solve with no source can return a flat answer.
+     - medium
+     - Read the taps from the DEF's ``VDD`` and ``VSS`` pins, require three
+       north and three south per rail, and fail on a floating node, a
+       missing marker or a scenario whose step is not found. Name the runs
+       that must fail.
+     - ``make dynamic-drop`` with ``--drop-taps north`` (the north half's
+       drop rises and is reported), with no taps (fails), with the decap
+       removed in a scratch copy (fails the bound) and with the activity
+       file removed (fails)
+   * - DR-74
+     - The calibration has no tolerance and uses the full-rate window only.
+       In sign-off's MBIST window each 256x64 draws 8.07 mW while its group
+       enable is high half the time, which is 108 pJ per access. That is 1.5
+       to 2.2 times the Liberty's BIST access energies (49.6 pJ read, 63.4
+       write, 72.6 both). Both clock pins of a macro are on one net, so both
+       are probably charged. The self-test scenarios then rest on a figure
+       that is off by up to a factor of two.
+     - medium
+     - State the tolerances: mean current within 5% of sign-off's power per
+       region, and static drop per instance within 1 mV on each rail.
+       Calibrate the self-test windows against ``make peak-drop`` as well.
+       Settle which per-access energy is right before the self-test is
+       judged, and give the result in the run record.
+     - ``make dynamic-drop`` calibration on both windows; one run with
+       sign-off's power scaled by 1.1, which must fail
+   * - DR-75
+     - Scan shift and capture are not scenarios, although every mode is
+       closed. In shift every flip-flop is clocked and every gate is open
+       through ``scan_en``. Release 1.2 had no gating, and its 122.6 mW in
+       flip-flops and clock tree is 681 pC per edge, before the higher data
+       activity of random patterns. That is three times the engine step and
+       about as much as the first search read. The three clock trees edge
+       together in shift.
+     - medium
+     - Add a shift scenario and a capture scenario from ``make sim-scan``,
+       judged against the same bounds.
+     - ``make dynamic-drop`` on the scan-shift window
+   * - DR-76
+     - The region list misses where the drop is. The centre cell and the
+       west corner are handled by the grid solve: sign-off gives 7.7 mV at
+       the centre and 6.5 mV in the south-west corner beside the ADC pins,
+       and the west region holds 38% of the decap (0.48 of 1.255 nF). The
+       worst static drops are in the east instead: ``VSS`` 8.36 mV at
+       ``u_pos_seq.centre_score[27]`` (x 3136 um) and ``VDD`` 9.13 mV at
+       x 2575 um, y 1475 um. The list has no spines, no east region and no
+       place for the sequencer, bridge and TAP, which are not fenced, so
+       "test logic" has no place either. The SRAMs' supply pins are not
+       cells, so no bound applies to them.
+     - low
+     - Report by the floorplan's regions (west, each channel, each macro
+       row, the spines, east) and by unit. Apply the two bounds at the SRAM
+       supply pins.
+     - ``make dynamic-drop`` output, compared with sign-off's static map
+   * - DR-77
+     - A macro's edge current against the capacitance within its reach. A
+       256x64 write draws 52.9 pC at its Metal4 pins. The SRAMs' internal
+       capacitance is left out, although their n-well (0.325 nF, about
+       18 pF a 256x64) is counted. The lumped model spreads the charge over
+       4.169 nF of the whole die, although the west region's share (0.48 nF
+       of decap and most front-end nodes) is 1.1 to 2.3 mm from the macros'
+       east halves. Only Metal5 straps join it east-west, at about 0.5 ohm a
+       rail, an estimate that gives a time constant near 1 ns, longer than
+       the pulse.
+     - medium
+     - Count for the search and self-test edges only the macro field's
+       capacitance (0.77 nF of decap now) in ``make decap-model``. Take the
+       SRAM capacitance from the kit's data, or set it to zero and mark the
+       results near the macros as an upper bound.
+     - ``make decap-model`` by region; ``make dynamic-drop`` map near
+       column B
+   * - DR-78
+     - The chip's 3% share of the supply tolerance has no source, and the
+       block's result depends on it. The drops of the block and the chip
+       add.
+     - low
+     - Give 1.164 V at the taps (1.2 V less 3%), including the chip's
+       TopMetal2 drop and the package droop, as a requirement on the chip in
+       the integration notes.
+     - none needed, a document change

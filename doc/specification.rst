@@ -891,53 +891,191 @@ Clock gating
    the same skew bound, so the own check's limit of 0.3 ns holds for every
    register, gated or not.
 
-Decoupling capacitance
-   The largest current step of the block comes at the start of a search, when
-   the four engines' gates open at one edge, four cycles after the first read
-   of the 20 search macros. In the sign-off power report of the gated layout
-   the engines' flip-flops draw 16.25 mW and the 594 buffers of their gated
-   clock trees 7.72 mW over the full-rate window, with the gates open in 59.6%
-   of the cycles: 40.2 mW while they run, at least, since the engines' logic
-   comes on top. At every edge of the step its charge, ``Q = P / (1.2 V x
-   150 MHz)`` or 223 pC, is drawn within about a nanosecond. The grid refills
-   local capacitance through its resistance to the taps with a time constant
-   of about half a nanosecond, so the decap cells must supply the charge of
-   one edge within the droop budget. The droop that lasts longer than a
-   cycle, set by the package and the chip's own decoupling, belongs to the
-   chip. The search macros' reads start with the search too; taken at their
-   power over the window divided by their share of read cycles (19.86 mW over
-   25 of 64 cycles) they would add 50.8 mW, but they drew that current before
-   the gating as well.
+Power integrity
+---------------
 
-   The droop budget is 36 mV (3% of the 1.2 V supply). The slow corner's
-   1.08 V lies 10% under the supply. The static drop takes up to 2% on each
-   rail at the peak, 4% between them, and the chip's supply tolerance is taken
-   as 3%, which leaves 3% for a step inside the block. The capacitance needed
-   for the engines' step is ``C = Q / 36 mV = 6.2 nF``.
+The supply at a cell is the 1.2 V at the block's taps, less the static drop
+of both rails and less the dip that a current step causes before the grid
+and the capacitance between the rails recover. The static drop is signed off
+(see Power grid). The dip is measured by the own dynamic drop analysis of
+the routed layout, and decap cells are added until every scenario below
+meets its budget.
 
-   An ``sg13g2_decap_8`` cell holds 35.5 fF and an ``sg13g2_decap_4`` 17.9 fF
-   at 1.2 V and 25 C (the kit's transistor models, AC at 1 MHz). The cells go
-   into the rows before detailed routing, first in the engine channels, then
-   in the front ends and around the buffers of the clock tree's first two
-   levels. At most 35% of each gap of free sites takes decap, and never its
-   last 8 sites, so that the repair on the routed layout keeps room for its
-   buffers, and plain fill takes the rest. Decap counts toward utilization no
-   more than fill does. In release 1.3 the free sites under that share held
-   24,551 ``sg13g2_decap_8`` and 21,883 ``sg13g2_decap_4`` cells: 1.26 nF
-   over 470,600 um2, with 0.03 mW of leakage; release 1.4 holds 46,665 decap
-   cells and 1.255 nF. On the decap cells alone the engines' step would droop
-   about 178 mV.
+Droop budget
+   The slow corner's 1.08 V lies 10% under the supply. The static drop takes
+   up to 2% on each rail at the peak, 4% between them, and the chip's supply
+   tolerance is taken as 3%, which leaves 3% (36 mV) for a step inside the
+   block. In a transient this gives two bounds, and each cell must meet both
+   in every scenario:
 
-   The block holds more capacitance between its rails than the decap cells.
-   Every node that does not switch at the step is held at one rail through a
-   transistor that is on, so its capacitance gives up charge when the rails
-   move toward each other. The n-well of every cell and SRAM is a junction
-   from ``VDD`` to the substrate on ``VSS``, and the grid adds the plates
-   where a strap of one rail crosses a wire of the other. ``make
-   decap-model`` computes each of these terms from the routed layout, its
-   nominal extraction and the kit's typical Liberty. On release 1.4's layout
-   (run ``decap_14``, on the build of ``signoff_22``; release 1.3's ``g2e``
-   gave 4.192 nF in all):
+   ================================ ==================== ==================================================
+   Quantity                         Bound                Meaning
+   ================================ ==================== ==================================================
+   dip                              at most 36 mV        the cell's ``VDD`` - ``VSS`` below its own mean
+                                                         over the same clock cycle
+   lowest supply                    at least 1.116 V     the cell's instantaneous ``VDD`` - ``VSS``, against
+                                                         1.2 V x (1 - 0.04 - 0.03)
+   ================================ ==================== ==================================================
+
+   The first bounds the step alone, the second the static drop and the step
+   together. The grid and the capacitance between the rails settle in under
+   a nanosecond (the rails' resistance to the taps, about 0.1 ohm each, with
+   3 to 6 nF), so a cycle's mean is the static level of that cycle's current,
+   and the dip does not depend on how many cycles the window holds. The
+   droop that lasts longer than a few cycles is set by the package and the
+   chip's own decoupling, which belong to the chip, so the analysis holds the
+   taps at 1.2 V and 0 V. The chip must deliver 1.164 V (1.2 V less its 3%)
+   at the taps, including its own TopMetal2 drop and the package's droop
+   (integration notes, Supply).
+
+Scenarios
+   Each scenario is a window of clock cycles from a gate-level simulation of
+   the final netlist.
+
+   ===================== ======================================================= ====================================
+   Scenario              Cycles                                                  Step
+   ===================== ======================================================= ====================================
+   search start          the workload's full-rate window, around a search start  the first read of the 20 search
+                         while the front ends take samples                       macros, and four cycles later the
+                                                                                 four engines' gates open at one edge
+   full rate             the same window, the cycles before the search start     none: the steady mean
+   self-test start       the memory self-test started through the TAP from an    the first group of eleven macros
+                         idle block                                              goes from idle to an access in
+                                                                                 every cycle
+   group change          the self-test's change of macro group at its half       the second group takes over
+   self-test steady      a stretch of the self-test between the two              none: the block's power peak
+   ===================== ======================================================= ====================================
+
+   With the grid settled in each cycle, the worst dip comes from the edge
+   that draws the most charge, not only from a rise between cycles. The
+   analysis therefore reports, for each window, the charge of every cycle
+   and the largest rise from one cycle to the next, and judges every cycle
+   of the window. A larger edge found elsewhere becomes a scenario of its
+   own. Scan shift, with every flip-flop clocked and every gate open through
+   ``scan_en``, draws about as much at an edge as the first search read, but
+   at the tester's shift rate. The self-test's netlist bench starts from an
+   idle block, and a start while samples stream adds the front ends' two
+   last cycles to the first writes.
+
+Dynamic drop analysis
+   ``make dynamic-drop`` runs the analysis on the final layout, and ``make
+   signoff`` runs it after sign-off's power and drop analysis, whose figures
+   it is calibrated against. It is the project's own check, not part of
+   sign-off. It fails when a bound above is missed, when the calibration
+   falls outside its tolerance, and when an input is missing.
+
+   Grid
+      Each rail's supply wiring and vias from the routed DEF, with the kit's
+      sheet and via resistances, fed at the six TopMetal1 taps of the rail.
+      Cells attach to the rails of their row and macros to the grid at their
+      supply pins.
+
+   Capacitance
+      The terms of the lumped model below, placed where they stand: the decap
+      cells, the quiescent nodes at the cell that drives them, the n-well of
+      every cell and SRAM, and the grid.
+
+   Current
+      For every toggle in the simulation, the driving cell's internal energy
+      from the typical Liberty and, for a rising output, the charge of its
+      net's load from the extraction, and the internal energy of every clock
+      pin that toggles. An SRAM draws its access energy at its clock edge.
+      The netlist simulation has no delays, so each charge is placed in its
+      cycle by the cell's timing and drawn as a short triangular pulse.
+      Leakage is a constant current.
+
+   Solve
+      A transient solve of both rails together over the cycles of each
+      scenario, at a time step that resolves an edge, from the steady state
+      of the window's mean current.
+
+   Calibration
+      A static solve of the same grid with sign-off's power per instance is
+      set beside sign-off's static drop of the full-rate window, and the mean
+      current of the activity beside sign-off's power. The analysis fails if
+      either differs by more than its stated tolerance (Results).
+
+   Output
+      The worst dip and the lowest supply for each scenario, in each region
+      (each depth-bin band, the engine channels, the front ends, the event
+      builder, the formatter, the east region and the test logic), the worst
+      cells with their place and time, and a map of the worst dip. The test
+      logic (the TAP, the self-test controller and the register bridge) is
+      not fenced, so it is found by instance name.
+
+   Limits
+      The grid has no inductance and the taps are ideal. The cells' currents
+      are pulses of a stated shape, not their waveforms. The quiescent nodes
+      count with half their capacitance, as in the lumped model, and the
+      SRAMs' internal capacitance beyond their pins and n-well is left out.
+      The typical corner gives the energies. Each of these is stated with the
+      figures, and the first two belong to the chip's analysis of its
+      package.
+
+Decap
+   Release 1.4 holds 46,665 decap cells, 1.255 nF, placed before detailed
+   routing: the engine channels first, then the front ends and the clock
+   tree's first two levels, at most 35% of each gap of free sites and never
+   its last 8 sites, so that the routed repair keeps room for its buffers.
+   More decap goes into the rows of the routed layout in place of fill. An ``sg13g2_fill_8`` becomes an ``sg13g2_decap_8`` and an
+   ``sg13g2_fill_1``, and an ``sg13g2_fill_4`` an ``sg13g2_decap_4``, where
+   every Metal1 shape of the decap cell keeps the kit's Metal1 spacing to
+   every routed wire, via and pin shape of another net. Fill cells carry only
+   the rails on Metal1, and the router used the space above them, so a
+   decap cell placed after routing can short a wire or break its spacing.
+   The engine channels and the macro field take decap first, then the west
+   region, then the rest.
+
+   A decap cell is placed only where its Metal1 keeps 0.22 um to every shape
+   of another net, the kit's spacing for Metal1 wider than 0.3 um with a
+   parallel run over 1 um, since a decap cell's fingers are 0.3 to 0.9 um
+   wide and up to 2.6 um long. On release 1.4 that takes 69% of the
+   ``sg13g2_fill_8`` and 49% of the ``sg13g2_fill_4`` cells: 61,804
+   ``sg13g2_decap_8`` and 15,398 ``sg13g2_decap_4``, 2.47 nF, which brings
+   the decap cells to 3.72 nF. The rest lie under a Metal1 wire or a via.
+
+   The swap is a stage of its own after the metal-only ECO. It keeps the
+   logic cells, their places, the clock tree, the spares and the signal
+   wiring of release 1.4, so that equivalence and the ECO's figures stay
+   those of release 1.4. The decap cells' Metal1 lies under the signal
+   wires, so the layout is extracted again and timing is signed off again.
+   Decap cells hold active area, poly and contacts where fill had none, so
+   release 1.5, unlike release 1.4, changes the base layers and needs a full
+   mask set. An ``sg13g2_decap_8`` holds 35.5 fF and leaks
+   0.79 nW and an ``sg13g2_decap_4`` 17.9 fF and 0.57 nW at the typical
+   corner, so even every fill site in decap leaks about 0.1 mW.
+
+   Decap has no signal pin, so a later ECO that needs sites for a buffer or
+   a spare takes out the decap cells where it places, as it would fill, and
+   runs the dynamic analysis again. The swapped cells are named
+   ``decap_swap_*`` for that reason. A metal-only change cannot remove them
+   and still works on the spares alone. The repair with new cells
+   (``ECO_LAYERS=all``) runs before the swap, which then fills what it
+   leaves. The spare groups stay as they are. If
+   decap alone cannot meet a scenario, the clock arrival of the switching
+   registers can be spread within their timing margins, which changes the
+   clock tree and its wiring. If that cannot meet the budget either, the
+   RTL of release 1.4 is laid out anew with the decap placed by the
+   analysis.
+
+   The frozen check starts from release 1.4's final layout and keeps its
+   netlist (every logic cell and connection), the logic, the clock tree, the
+   places of its cells, the pins, their order and the outline. Fill and
+   decap are not part of the netlist, so no exception is needed, and a
+   buffer put into a former fill site would fail the netlist check.
+
+Lumped model
+   ``make decap-model`` bounds the droop of the engines' step by a charge
+   balance on the whole die, as a cross-check of the dynamic analysis. The
+   step's charge, ``Q = P / (1.2 V x 150 MHz)``, is 223 pC for the 40.2 mW
+   that the engines' flip-flops and gated clock trees draw while they run.
+   The capacitance between the rails is that of the decap cells, of every
+   node that does not switch at the step (held at one rail through a
+   transistor that is on), of the n-well junction of every cell and SRAM to
+   the substrate, and of the grid where a strap crosses a wire of the other
+   rail. A quiescent node counts in full or with half its capacitance, since
+   it carries charge only against the rail that it is not held at. On
+   release 1.4 (run ``decap_14``):
 
    ================================ ======== =========================================================
    Term                             Value    Taken from
@@ -953,51 +1091,21 @@ Decoupling capacitance
    total                            4.169 nF
    ================================ ======== =========================================================
 
-   The step is counted as in the model above: the engines' 3,864 flip-flops,
-   the logic that they drive up to the next register, and the gated clock
-   trees below the four engine gates (599 nets, 595 buffers) switch. Every
-   other clock net is counted as switching too, because the free clock
-   toggles at every edge. That leaves 74.6% of the node capacitance on
-   quiescent nets (74.7% on ``g2e``). A coupling from a quiescent net to a
-   switching one is left out, because the switching net drives charge into
-   it. Weighted by capacitance, the quiescent nets toggle in 4.1% of the
-   cycles of the workload's full-rate window and are high 46.0% of the time.
-
-   The n-well junction follows the kit's only model of an n-type well to the
-   substrate, the outer diode of its isolation box (``ddnwpsub``), at its
-   default geometry: 70.1 aF/um2 and 471 aF/um at 0 V, and 38.9 aF/um2 and
-   349 aF/um at 1.2 V of reverse bias. The area and edge are those of the
-   merged n-well of the GDS. The kit has no model of a plain n-well, so the
-   figure is an estimate. The grid's supply wires on one layer stand farther
-   apart than the extraction rules reach (at least 3.34 um between Metal1
-   rails, 3.55 um between Metal5 straps and 29.8 um between TopMetal1 straps,
-   against 2.16, 2.52 and 19.68 um), so they couple nothing. Where a strap
-   crosses a wire of the other rail, each um2 is taken at the rules'
-   capacitance of an isolated wire over that layer per um of its width,
-   which counts the fringe as plate and reads high.
-
-   A quiescent node carries charge only against the rail that it is not held
-   at, and its charge against its own rail does not move. With either level
-   about equally likely, about half of its capacitance acts. The droop is
-   therefore bounded as follows:
-
-   ===================================== ========= ========
-   Capacitance counted                   Total     Droop
-   ===================================== ========= ========
-   decap cells alone                     1.255 nF  178 mV
-   every quiescent node in full          4.169 nF  53.6 mV
-   half of each quiescent node           3.132 nF  71.3 mV
-   ===================================== ========= ========
-
-   The block's own capacitance triples the decap cells' figure, but the step
-   still droops more than the 36 mV budget. The budget needs 6.2 nF, which is
-   2.0 to 3.1 nF more than the block holds. Every free site in decap would
-   give about 6.5 nF and leave the routed repair no room (it found none at a
-   share of 60%). The model leaves out the cells' internal nodes and drain
-   junctions, the SRAMs' own capacitance beyond their pins and n-well, and the
-   grid's refill during the edge. Each of these lowers the droop, but no
-   dynamic drop analysis is available to show by how much. The shortfall is
-   listed in the README.
+   That gives a droop of 53.6 mV with every quiescent node in full and
+   71.3 mV with half of each, so the budget needs ``C = Q / 36 mV = 6.2 nF``.
+   With the swap's 2.47 nF and the quiescent nodes at half, the block holds
+   5.60 nF, a droop of 39.9 mV. The first read of the search macros draws
+   about 709 pC at one edge and the self-test's first writes about 481 pC,
+   from the macros' Liberty, so on this model decap alone cannot meet the
+   budget for those edges. The model is an upper bound, since it leaves out
+   the grid's refill.
+   The n-well junction follows the kit's outer diode of an isolation box
+   (``ddnwpsub``) at 1.2 V of reverse bias, 38.9 aF/um2 and 349 aF/um, since
+   the kit has no model of a plain n-well. The model sums capacitance over
+   the whole die however far it stands from the switching cells, counts one
+   step, and leaves out the grid's refill during the edge. It also takes the
+   macros' current as drawn before the step, which does not hold at the
+   self-test's start. The dynamic analysis covers each of these.
 
 Spare cells
 -----------
