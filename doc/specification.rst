@@ -1118,23 +1118,23 @@ Metal5.
 Kinds
    Every group holds the same 14 cells and the tie cells for their inputs.
 
-   ======================= ===== ================================================
-   Cell                    Count Use in a fix
-   ======================= ===== ================================================
-   ``sg13g2_inv_1``        2     inversion, a polarity fix
-   ``sg13g2_nand2_1``      2     a missing term of a condition
-   ``sg13g2_nor2_1``       2     the same, in the other polarity
-   ``sg13g2_a21oi_1``      1     an added term with an enable
-   ``sg13g2_o21ai_1``      1     the same, in the other polarity
-   ``sg13g2_mux2_1``       1     a choice between two sources
-   ``sg13g2_xor2_1``       1     a compare or an increment bit
-   ``sg13g2_buf_2``        1     a long wire, or a load taken off a net
-   ``sg13g2_dlygate4sd3_1`` 1    hold delay
-   ``sg13g2_slgcp_1``      1     a clock gate
-   ``sg13g2_sdfrbpq_1``    1     a register, with reset and scan
-   ``sg13g2_tielo``        4     the tied inputs, at most 8 a cell
-   ``sg13g2_tiehi``        1     the flip-flop's reset
-   ======================= ===== ================================================
+   ======================== ===== ================================================
+   Cell                     Count Use in a fix
+   ======================== ===== ================================================
+   ``sg13g2_inv_1``         2     inversion, a polarity fix
+   ``sg13g2_nand2_1``       2     a missing term of a condition
+   ``sg13g2_nor2_1``        2     the same, in the other polarity
+   ``sg13g2_a21oi_1``       1     an added term with an enable
+   ``sg13g2_o21ai_1``       1     the same, in the other polarity
+   ``sg13g2_mux2_1``        1     a choice between two sources
+   ``sg13g2_xor2_1``        1     a compare or an increment bit
+   ``sg13g2_buf_2``         1     a long wire, or a load taken off a net
+   ``sg13g2_dlygate4sd3_1`` 1     hold delay
+   ``sg13g2_slgcp_1``       1     a clock gate
+   ``sg13g2_sdfrbpq_1``     1     a register, with reset and scan
+   ``sg13g2_tielo``         4     the tied inputs, at most 8 a cell
+   ``sg13g2_tiehi``         1     the flip-flop's reset
+   ======================== ===== ================================================
 
 Spacing
    An ECO net runs from a spare to the cells of the fix, so its length is the
