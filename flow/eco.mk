@@ -56,7 +56,7 @@ ECO_INPUTS := flow/metal_eco.tcl flow/eco_route.tcl flow/eco_final.tcl flow/eco_
 $(BUILD_DIR)/metal_eco.stamp: $(ECO_BASE_DIR)/route/final.gds FORCE
 	$(call stamp,$(ECO_BASE_DIR)/route/final.def $(ECO_INPUTS),$(ECO_LAYERS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_CLOCK_REACH) $(ECO_CLOCK_LEAD_NS) $(ECO_SPARE_REACH) $(ECO_SEGMENT_UM) $(ROUTE_TIME_LIMIT))
 
-$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
+$(BUILD_DIR)/metal_eco.done: $(BUILD_DIR)/metal_eco.stamp
 	mkdir -p $(BUILD_DIR)/reports
 	rm -f $(BUILD_DIR)/eco_avoid.txt
 	for attempt in 1 2 3; do \
@@ -85,6 +85,25 @@ $(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/metal_eco.stamp
 	ECO_SPLICED_DEF=$(BUILD_DIR)/eco_spliced.def $(PNR_RUN) -log $(BUILD_DIR)/eco_final.log flow/eco_final.tcl
 	cp $(ECO_BASE_DIR)/floorplan.json $(BUILD_DIR)/floorplan.json
 	$(if $(filter all,$(ECO_LAYERS)),$(PNR_RUN) -log $(BUILD_DIR)/eco_repair.log flow/eco_repair.tcl)
+	mv $(BUILD_DIR)/route/final.def $(BUILD_DIR)/route/eco.def
+	mv $(BUILD_DIR)/6_2_eco.odb $(BUILD_DIR)/6_2_metal.odb
+	touch $@
+
+# Decap in place of fill on the routed layout, where its Metal1 clears every
+# wire, via and pin of another net; the layout of the metal-only ECO,
+# route/eco.def, is the start of sign-off's frozen check
+# Options of the swap: regions, a capacitance cap, fill kept for later ECOs;
+# by default every fill cell that clears takes decap
+DECAP_SWAP_ARGS ?=
+DECAP_SWAP_INPUTS := scripts/decap_swap.py flow/decap_final.tcl $(PNR_HOOKS) $(KIT_VIEWS)
+
+$(BUILD_DIR)/decap_swap.stamp: $(BUILD_DIR)/metal_eco.done FORCE
+	$(call stamp,$(BUILD_DIR)/route/eco.def $(DECAP_SWAP_INPUTS),$(DECAP_SWAP_ARGS))
+
+$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/decap_swap.stamp
+	python3 scripts/decap_swap.py --def $(BUILD_DIR)/route/eco.def --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
+	  --liberty $(STDCELL_TYP_LIB) $(DECAP_SWAP_ARGS) --out $(BUILD_DIR)/route/decap.def | tee $(BUILD_DIR)/reports/decap_swap.txt
+	DECAP_SWAPPED_DEF=$(BUILD_DIR)/route/decap.def $(PNR_RUN) -log $(BUILD_DIR)/decap_final.log flow/decap_final.tcl
 
 # The ECO's sign-off and equivalence compare with the new RTL's synthesis
 route: $(NETLIST)

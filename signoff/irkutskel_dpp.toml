@@ -16,13 +16,13 @@ synth = "build/flow/synth/irkutskel_dpp.v"
 def = "build/flow/route/final.def"
 gds = "build/flow/route/final.gds"
 
-# Release 1.4 is a metal-only ECO of the base layout g3, which make builds
-# from the base commit's history into build/base: the same cells in the same
-# places, fill included, with wires changed on Metal1 to Metal5
+# Release 1.5 adds decap to the layout of release 1.4, the metal-only ECO
+# that make builds into route/eco.def: decap cells take the place of fill
+# cells, and every other cell, place and wire stays
 [frozen]
-start = "build/base/src/build/flow/route/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the sample count moves to the free clock on spare cells, in the metal layers alone"
+start = "build/flow/route/eco.def"
+keep = ["netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "decap cells replace fill cells on the routed layout of release 1.4 where their Metal1 clears every other net; no logic cell, connection, clock tree cell, place or signal wire changes"
 
 # Modes
 [[mode]]
