@@ -385,6 +385,250 @@ fails ``make handoff``, and the checksums are written only when every check
 passes. The hand-off folder holds generated views only and is not kept in
 the repository.
 
+Timing against sign-off
+-----------------------
+
+The block's timing is read twice on the same routed layout. The flow reads
+it at its gate on the routed layout and again when it writes the hand-off
+views, and sign-off reads it in its slack check. Both read the same
+constraints: the derates of 0.95 early and 1.05 late on cells and nets, on
+clock and data paths alike, a setup uncertainty of 0.2 ns and a hold
+uncertainty of 0.05 ns, propagated clocks, and the removal of clock
+reconvergence pessimism (CRPR). They differ in the standard-cell Liberty and
+in the extraction, as set up until release 1.4:
+
+======================= ============================================= =============================================
+Setting                 Flow and hand-off views                       Sign-off
+======================= ============================================= =============================================
+standard-cell Liberty   the kit's views, revision 0.1.4               the flow platform's copy, revision 0.1.3
+input capacitance       a range on each input pin (392 of the 412     one value on each input pin
+                        ranges have two ends), the upper end on late
+                        paths and the lower end on early ones
+SRAM Liberty            the kit's views                               the same tables
+parasitics              the router's extraction with the kit's rules, OpenRCX with the same rules, capacitance
+                        capacitance times 1.12 (slow) and 0.88 (fast) times 1.12 and 0.88
+sessions                one, five modes at two corners                one for each mode and corner, three corners
+======================= ============================================= =============================================
+
+On release 1.4 the flow's worst setup endpoint,
+``g_bin[1].u_lk_engine.square[7][11]``, reads +0.046 ns at the flow's gate
+and +0.386 ns at sign-off. Both sides take the same path from
+``g_bin[1].u_tab_bin.row_data[114]``, with these figures in ns:
+
+============ ======== ====== ====== ====== ======= ====== =========== =======
+Side         Slack    Cells  Wires  Launch Capture CRPR   Uncertainty Setup
+                                    clock  clock                      time
+============ ======== ====== ====== ====== ======= ====== =========== =======
+sign-off     +0.386   5.393  0.033  2.874  2.449   0.113  0.200       0.343
+flow         +0.046   5.683  0.035  2.915  2.423   0.133  0.200       0.344
+============ ======== ====== ====== ====== ======= ====== =========== =======
+
+The cell delays make 0.290 ns of the 0.341 ns. The register and the 27 small
+gates behind it drive short wires, so the input pins are about half of every
+load. The upper end of their range adds about 10% to each load and about
+10 ps to each stage. The clock tree adds 0.041 ns at launch and 0.026 ns at
+capture, less 0.019 ns of larger CRPR credit.
+
+Cause
+~~~~~
+
+The standard-cell Liberty makes most of the difference, and within it the
+capacitance ranges alone. Each setting was changed by itself in the flow's
+timing of the same layout (func mode, worst slack in ns):
+
+=============================================== ============ ============ ============ ===========
+Flow's timing                                   Setup, slow  ``square``   Setup, shift Hold, fast
+                                                             ``[7][11]``  slow
+=============================================== ============ ============ ============ ===========
+as it runs                                      +0.046       +0.046       +0.217       +0.035
+sign-off's parasitics                           +0.131       +0.131       not run      not run
+the platform's Liberty, revision 0.1.3          +0.300       +0.300       +0.260       +0.071
+both                                            +0.368       +0.385       +0.260       +0.064
+sign-off                                        +0.368       +0.386       +0.312       +0.064
+=============================================== ============ ============ ============ ===========
+
+The other way round, sign-off's own session gives +0.132 ns at
+``square[7][11]`` with the kit's Liberty, and +0.386 ns with the kit's
+Liberty stripped of its capacitance ranges, which is its own figure. Of the
+0.341 ns on that path, the Liberty accounts for 0.255 ns and the extraction
+for 0.085 ns. The router's extraction and OpenRCX agree within 1% on nets of
+20 fF and more, but the router's extraction gives the 134,883 smaller nets
+a median of 8% (0.2 fF) more capacitance. The resistances agree within 1%.
+
+With both settings changed, the flow's paths match sign-off's within 3 ps at
+every endpoint in the tables below except ``tdo`` and ``tdo_en``. There the
+two timers read the budget of an output port against its reference register
+differently: the router's timer takes the register's early arrival with the
+CRPR credit, and sign-off's timer its late arrival without it, so the flow
+reads those two ports 0.052 ns worse. The derates, uncertainties, slews and
+port constraints are the same on both sides.
+
+The gap between the two worst slacks therefore follows the worst path and is
+no fixed offset. Deep logic of small cells gains 0.23 to 0.31 ns of cell
+delay, while the tables' reset pins, reached from ``rst_n`` through 37
+cells that are mostly buffers with large loads, gain 0.064 ns. On release 1.3 those reset pins were
+sign-off's worst endpoints, and the two sides' worst slacks differed by 0.10
+to 0.15 ns on the layouts of that time. On release 1.4 the flow's worst
+endpoint is in the lookup engines, and the worst slacks differ by 0.27 ns
+(+0.046 ns at the flow's gate against +0.312 ns at sign-off's ``tdo_en``).
+
+Hold differs less. The lower end of the ranges makes the launching clock
+and the data earlier, and the upper end makes the capturing clock later, so
+the flow reads the SRAM inputs and the scan inputs of the sample count 0.018
+to 0.038 ns worse than sign-off. The extraction works the other way in
+hold: with the same Liberty, the flow reads the address inputs of
+``g_bin[1].u_tab_bin.u_lv_sram`` up to 0.013 ns better than sign-off.
+
+Sign-off's whole slack check, run with the kit's Liberty named for each of
+its three corners, passes on release 1.4 (96 of 96 items) with +0.132 ns of
+setup at ``square[7][11]`` and +0.033 ns of hold at
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_BIST_ADDR[2]``. Against the flow's
++0.046 and +0.035 ns, what is left is the extraction's share.
+
+The ten worst endpoints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side's worst path to each endpoint, at its own worst mode and corner.
+The slacks are each side's, and the other columns give the flow's figure
+minus sign-off's for the data path's cells and wires, the clock arrival at
+launch and at capture, and the CRPR credit. The uncertainty and the derates
+are the same on both sides, so they have no column.
+
+Sign-off's 10 worst setup endpoints:
+
+=========================================== ========== ======== ====== ====== ====== ====== ======= ======
+Endpoint                                    Where      Sign-off Flow   Cells  Wires  Launch Capture CRPR
+=========================================== ========== ======== ====== ====== ====== ====== ======= ======
+``tdo_en``                                  shift slow +0.312   +0.217 +0.006 +0.000 +0.037 -0.247  +0.195
+``tdo``                                     shift slow +0.328   +0.235 +0.004 +0.000 +0.037 -0.247  +0.195
+``g_chan[2].u_chan_fe.tail[17]/D``          func slow  +0.368   +0.131 +0.230 +0.003 +0.048 -0.027  +0.070
+``g_chan[2].u_chan_fe.tail[23]/D``          func slow  +0.380   +0.138 +0.233 +0.003 +0.048 -0.026  +0.070
+``g_bin[0].u_tab_bin.field_wen[4]/RESET_B`` tap slow   +0.382   +0.318 +0.064 +0.000 +0.000 +0.000  +0.000
+``g_bin[0].u_tab_bin.field_men[4]/RESET_B`` tap slow   +0.382   +0.318 +0.064 +0.000 +0.000 +0.000  +0.000
+``g_bin[0].u_tab_bin.field_ren/RESET_B``    tap slow   +0.382   +0.318 +0.064 +0.000 +0.000 +0.000  +0.000
+``g_bin[1].u_lk_engine.square[7][11]/D``    func slow  +0.386   +0.046 +0.290 +0.002 +0.041 -0.026  +0.019
+``g_bin[0].u_tab_bin.bist_wen/RESET_B``     tap slow   +0.387   +0.323 +0.064 +0.000 +0.000 +0.000  +0.000
+``g_chan[2].u_chan_fe.gain_term[25]/D``     func slow  +0.392   +0.135 +0.234 +0.002 +0.048 -0.028  +0.048
+=========================================== ========== ======== ====== ====== ====== ====== ======= ======
+
+The flow's 10 worst setup endpoints:
+
+========================================= ========= ======== ====== ====== ====== ====== ======= ======
+Endpoint                                  Where     Sign-off Flow   Cells  Wires  Launch Capture CRPR
+========================================= ========= ======== ====== ====== ====== ====== ======= ======
+``g_bin[1].u_lk_engine.square[7][11]/D``  func slow +0.386   +0.046 +0.290 +0.002 +0.041 -0.026  +0.019
+``g_bin[2].u_lk_engine.square[11][11]/D`` func slow +0.407   +0.085 +0.288 -0.007 +0.036 -0.027  +0.015
+``g_bin[2].u_lk_engine.square[8][11]/D``  func slow +0.411   +0.086 +0.288 -0.002 +0.028 -0.024  +0.015
+``g_bin[0].u_lk_engine.square[0][11]/D``  func slow +0.435   +0.088 +0.299 +0.002 +0.033 -0.028  +0.015
+``g_bin[1].u_lk_engine.square[14][11]/D`` func slow +0.425   +0.097 +0.291 +0.000 +0.026 -0.025  +0.015
+``g_bin[1].u_lk_engine.square[10][11]/D`` func slow +0.403   +0.099 +0.271 -0.003 +0.023 -0.025  +0.015
+``g_bin[0].u_lk_engine.square[4][11]/D``  func slow +0.415   +0.103 +0.280 +0.006 +0.026 -0.026  +0.015
+``g_bin[1].u_lk_engine.square[13][11]/D`` func slow +0.414   +0.110 +0.259 +0.002 +0.031 -0.025  +0.015
+``g_bin[0].u_lk_engine.square[5][11]/D``  func slow +0.460   +0.110 +0.309 +0.003 +0.026 -0.027  +0.015
+``g_bin[0].u_lk_engine.square[6][11]/D``  func slow +0.431   +0.114 +0.278 +0.000 +0.026 -0.027  +0.015
+========================================= ========= ======== ====== ====== ====== ====== ======= ======
+
+Sign-off's 10 worst hold endpoints:
+
+======================================================== ========= ======== ====== ====== ====== ====== ======= ======
+Endpoint                                                 Where     Sign-off Flow   Cells  Wires  Launch Capture CRPR
+======================================================== ========= ======== ====== ====== ====== ====== ======= ======
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_ADDR[6]``       func fast +0.064   +0.046 -0.001 +0.000 -0.009 +0.007  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_BIST_ADDR[2]``  func fast +0.064   +0.046 -0.003 +0.000 -0.009 +0.008  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_ADDR[1]``       func fast +0.067   +0.049 -0.001 +0.000 -0.009 +0.007  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_ADDR[5]``       func fast +0.068   +0.048 -0.002 +0.000 -0.009 +0.007  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_BIST_ADDR[5]``  func fast +0.069   +0.049 -0.003 +0.000 -0.009 +0.008  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_ADDR[7]``       func fast +0.070   +0.051 -0.001 +0.000 -0.009 +0.007  +0.000
+``g_bin[0].u_tab_bin.g_row[0].u_sram.u_macro/A_DIN[50]`` func fast +0.070   +0.035 -0.005 -0.001 -0.015 +0.012  +0.000
+``g_bin[1].u_tab_bin.u_lv_sram.u_macro/A_ADDR[2]``       func fast +0.070   +0.052 -0.002 +0.000 -0.009 +0.007  +0.000
+``g_bin[1].u_tab_bin.g_row[1].u_sram.u_macro/A_DIN[3]``  func fast +0.071   +0.042 -0.001 +0.000 -0.018 +0.009  +0.000
+``g_bin[0].u_tab_bin.g_row[0].u_sram.u_macro/A_DIN[63]`` func fast +0.073   +0.039 -0.005 -0.001 -0.016 +0.012  +0.000
+======================================================== ========= ======== ====== ====== ====== ====== ======= ======
+
+The flow's 10 worst hold endpoints:
+
+======================================================== ========== ======== ====== ====== ====== ====== ======= ======
+Endpoint                                                 Where      Sign-off Flow   Cells  Wires  Launch Capture CRPR
+======================================================== ========== ======== ====== ====== ====== ====== ======= ======
+``g_bin[0].u_tab_bin.g_row[0].u_sram.u_macro/A_DIN[50]`` func fast  +0.070   +0.035 -0.005 -0.001 -0.015 +0.012  +0.000
+``g_bin[0].u_tab_bin.g_row[0].u_sram.u_macro/A_DIN[63]`` func fast  +0.073   +0.039 -0.005 -0.001 -0.016 +0.012  +0.000
+``u_evt_build.sample_count[12]/SCD``                     shift fast +0.076   +0.040 -0.002 +0.000 -0.021 +0.025  -0.012
+``u_evt_build.sample_count[0]/SCD``                      func fast  +0.077   +0.040 -0.001 +0.000 -0.022 +0.024  -0.012
+``g_bin[1].u_tab_bin.g_row[1].u_sram.u_macro/A_DIN[3]``  func fast  +0.071   +0.042 -0.001 +0.000 -0.018 +0.009  +0.000
+``u_evt_build.sample_count[2]/SCD``                      func fast  +0.078   +0.042 -0.001 +0.000 -0.022 +0.024  -0.012
+``u_evt_build.sample_count[6]/SCD``                      shift fast +0.078   +0.042 -0.001 +0.000 -0.021 +0.025  -0.012
+``u_evt_build.sample_count[8]/SCD``                      shift fast +0.081   +0.043 -0.003 +0.000 -0.021 +0.025  -0.012
+``u_evt_build.sample_count[11]/SCD``                     shift fast +0.083   +0.045 -0.003 +0.000 -0.021 +0.025  -0.012
+``u_evt_build.sample_count[1]/SCD``                      shift fast +0.083   +0.045 -0.003 +0.000 -0.021 +0.024  -0.012
+======================================================== ========== ======== ====== ====== ====== ====== ======= ======
+
+Which figures to use
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 on, sign-off reads the kit's standard-cell Liberty at its
+three corners, as the flow and the hand-off views do, so the two sides
+differ only by the extraction. When you time the chip, use the hand-off
+views and their figures, and time the chip's own cells with the same kit
+revision. The views carry the router's extraction, which gives small nets
+more capacitance than OpenRCX: in setup the views read up to 0.085 ns worse
+than sign-off on deep paths of small cells, and in hold up to 0.013 ns
+better on the address inputs of ``g_bin[1].u_tab_bin.u_lv_sram``. Sign-off's
+hold slack is therefore the one to hold the block to.
+
+The routed repair's setup margin of 0.05 ns stands against the flow's own
+timing, which the views carry, so the gap is no reason to change it. Its
+hold margin must cover the extraction's 0.013 ns.
+
+Views at each corner
+~~~~~~~~~~~~~~~~~~~~
+
+Each timing model is written at its corner in a session of its own, and the
+read-back times each corner alone. On release 1.4 a fast model written from
+a session with the slow and fast corners both loaded kept every delay,
+setup and hold arc of the fast-only model, including the clock to
+``evt_data[0]`` and the hold of ``adc_data[0]``. Only its minimum periods
+were the slow corner's:
+
+=========== ========== ======================== ==========================
+Clock       Slow model Fast model, own session  Fast model, both corners
+=========== ========== ======================== ==========================
+``clk``     6.620 ns   2.852 ns                 6.620 ns
+``clk_reg`` 5.741 ns   2.362 ns                 5.741 ns
+``tck``     4.611 ns   2.295 ns                 4.611 ns
+=========== ========== ======================== ==========================
+
+The read-back's check that every delay falls from slow to fast does not look
+at the minimum periods, so such a model passes it today. With the minimum
+periods counted, the check fails that model (206 of 212 figures fall) and
+still passes the delivered functional, shift and capture models.
+
+Comparing the two sides again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/timing_gap.py`` makes the tables from both sides' reports. It
+reads sign-off's slack of every endpoint from the ``sta.tsv`` of each mode
+and corner of a sign-off run, and the flow's ten worst endpoints from a list
+of one line per endpoint (``max 0.0456 slow {PIN}``), as the gate on the
+routed layout writes it to ``reports/worst_endpoints.txt``. With ``--lists`` it
+writes the endpoints that each side must report. The path reports of both
+sides are ``report_checks -to PIN -format full_clock_expanded -fields
+{input_pin slew cap fanout} -digits 4``: the flow's in its own setup on the
+extracted layout at the worst scene of each endpoint, and sign-off's in its
+own session script with the report in place of its checks. The script fails
+on a missing or unreadable report, on an endpoint without a path, and on a
+sign-off path whose slack differs from sign-off's run by more than 0.6 ps.
+
+Not checked
+~~~~~~~~~~~
+
+* The earlier layouts were not timed again, so their gaps of 0.10 to
+  0.15 ns are explained by their worst paths, not measured.
+* The typical corner was not compared. Sign-off times it, the flow does not.
+* Which extraction is closer to the silicon on small nets was not settled.
+  The router's extraction gives them more capacitance, so the flow's figure
+  errs on the safe side in setup and by up to 0.013 ns on the other side in
+  hold.
+
 Status
 ------
 

@@ -51,6 +51,41 @@ with_output_to_variable text {report_tns -max -digits 3}
 regexp {(-?[0-9.]+)\s*$} [string trim $text] whole tns
 note setup_tns_ns $tns
 
+# Keep the ten worst setup and hold endpoints over every mode and corner, each
+# at its worst scene, for the comparison with sign-off (scripts/timing_gap.py)
+set ends [open [file join $build_dir reports worst_endpoints.txt] w]
+foreach path_delay {max min} {
+  set worst [dict create]
+  foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    foreach end [find_timing_paths -path_delay $path_delay -scenes $scene -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+      set pin [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {![dict exists $worst $pin] || $slack < [lindex [dict get $worst $pin] 0]} {
+        dict set worst $pin [list $slack $scene]
+      }
+    }
+  }
+  set ranked [lsort -real -index 1 [lmap {pin value} $worst {list $pin {*}$value}]]
+  foreach row [lrange $ranked 0 9] {
+    lassign $row pin slack scene
+    puts $ends [format "%s %.4f %s {%s}" $path_delay $slack $scene $pin]
+  }
+}
+close $ends
+
+# Name the standard-cell Liberty revision in the log: sign-off reads the flow
+# platform's copy (0.1.3), whose input pins have no capacitance range, and so
+# reads deep paths of small cells up to 0.3 ns better than this gate
+foreach corner {slow fast} lib [list $::env(STDCELL_LIB) $::env(STDCELL_FAST_LIB)] {
+  set file [open $lib]
+  set head [read $file 4000]
+  close $file
+  if {![regexp {\$Revision:\s*([0-9.]+)} $head whole revision]} {
+    error "no revision in $lib"
+  }
+  puts "liberty revision at $corner: $revision ($lib)"
+}
+
 # Count endpoints that no constraint reaches
 with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
 set count 0

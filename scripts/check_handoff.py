@@ -410,6 +410,13 @@ def check_liberty(args):
                         number = first_value(tables, table)
                         if number is not None:
                             arcs[(name, timing_attributes.get("related_pin", ""), timing_type, table)] = number
+                # A model written with the slow corner loaded beside its own keeps every delay but takes the
+                # slow corner's minimum period, so the periods are ordered too
+                elif timing_type == "minimum_period":
+                    for table in ("rise_constraint", "fall_constraint"):
+                        number = first_value(tables, table)
+                        if number is not None:
+                            arcs[(name, timing_attributes.get("related_pin", ""), timing_type, table)] = number
         views[corner] = arcs
         # Pins that this model must time: every bit of each named port
         for port in args.timed:
@@ -433,7 +440,7 @@ def check_liberty(args):
             check.note(f"clock tree {key[0]} ({key[3]}): "
                        + ", ".join(f"{corner} {views[corner][key]:.3f} ns" for corner in args.corners))
         check.require(clock_tree and common and not unordered,
-                      f"{len(common) - len(unordered)} of {len(common)} delays and clock tree paths fall from "
+                      f"{len(common) - len(unordered)} of {len(common)} delays, minimum periods and clock tree paths fall from "
                       f"{' to '.join(args.corners)}")
     return check.failures
 

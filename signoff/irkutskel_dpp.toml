@@ -117,3 +117,20 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 # Each rail is fed at its block pins, the six TopMetal1 taps that the grid
 # stage places on the straps, three on the north edge and three on the south
+
+# Corners
+# Read the kit's standard-cell Liberty, as the flow and the hand-off views do.
+# The platform's copy that sign-off reads by default is an older revision
+# whose input pins have no capacitance range, and it reads deep paths of
+# small cells up to 0.3 ns better than the views that the chip times.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
