@@ -430,16 +430,19 @@ ci:
 	$(MAKE) THREADS=8 route
 	$(MAKE) THREADS=8 flow-gate early check-floorplan
 	$(MAKE) unit-benches
+	$(MAKE) dynamic-tests
 	$(MAKE) THREADS=8 EQUIV_BUDGET_S=$(CI_EQUIV_BUDGET_S) equiv
 
-# Whole build from a clean checkout to GDS, then sign-off and the own checks;
-# SIGNOFF_ARGS takes --record or --release
+# Whole build from a clean checkout to GDS, then sign-off, the own checks and
+# the dynamic drop, which reads sign-off's power and static drop; SIGNOFF_ARGS
+# takes --record or --release
 signoff:
 	$(MAKE) THREADS=8 route gds final-picture
 	$(MAKE) -k THREADS=8 own-checks sim-checks; own=$$?; \
 	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full $(SIGNOFF_ARGS); verdict=$$?; \
 	$(MAKE) peak-drop; peak=$$?; \
-	test $$own -eq 0 -a $$verdict -eq 0 -a $$peak -eq 0
+	$(MAKE) THREADS=8 dynamic-drop; dynamic=$$?; \
+	test $$own -eq 0 -a $$verdict -eq 0 -a $$peak -eq 0 -a $$dynamic -eq 0
 
 # The self-test sets the peak power: sign-off's power and drop analysis of
 # the bench's MBIST window, judged against the drop limit of the full-rate
@@ -556,3 +559,54 @@ decap-model:
 	$(DECAP_PYTHON) scripts/decap_model.py --def $(BUILD_DIR)/route/final.def --spef $(DECAP_SPEF) \
 	  --gds $(DECAP_GDS) --rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules --liberty $(TYP_LIBS) \
 	  $(if $(DECAP_ACTIVITY),--activity $(DECAP_ACTIVITY))
+
+# Dynamic drop of the final layout: the switching charge of every cell and
+# SRAM in the scenarios' cycles from netlist simulations, solved on the
+# routed grid with the capacitance between the rails where it stands, and
+# calibrated against a sign-off run's power and static drop of the
+# full-rate window. An own check; a miss that signoff/pending lists as
+# dynamic_drop is reported and not failed.
+DYNAMIC_DIR ?= build/dynamic
+DYNAMIC_SIGNOFF ?= build/signoff_full
+DYNAMIC_SAIF ?= $(SIM_DIR)/workload_final.saif
+DYNAMIC_ARGS ?=
+.PHONY: dynamic-activity dynamic-drop dynamic-tests
+dynamic-activity: $(BUILD_DIR)/reports/route_checks.txt
+	test -s $(DYNAMIC_SAIF) || $(MAKE) sim-mbist-power
+	python3 scripts/dynamic_activity.py --netlist $(SIM_NETLIST) --def $(BUILD_DIR)/route/final.def \
+	  --spef $(BUILD_DIR)/route/final.spef --libs $(TYP_LIBS) --simulator "$(SIM_RUN) $(SIM_RANDOM_START)" \
+	  --build $(DYNAMIC_DIR)/sim --out $(DYNAMIC_DIR)/activity --saif $(DYNAMIC_SAIF) \
+	  --reference $(DYNAMIC_SIGNOFF)/power/instances.tsv
+
+dynamic-drop: dynamic-activity
+	python3 scripts/dynamic_drop.py --def $(BUILD_DIR)/route/final.def --lef $(LAYOUT_LEFS) \
+	  --spef $(BUILD_DIR)/route/final.spef --liberty $(TYP_LIBS) --activity $(foreach scenario,full_rate mbist_start mbist_group_change mbist_steady,$(DYNAMIC_DIR)/activity/$(scenario).npz) \
+	  --mean $(DYNAMIC_DIR)/activity/mean.npz --signoff-power $(DYNAMIC_SIGNOFF)/power/instances.tsv \
+	  --signoff-drop $(DYNAMIC_SIGNOFF)/ir/VDD.voltage.csv $(DYNAMIC_SIGNOFF)/ir/VSS.voltage.csv \
+	  --pending signoff/pending --threads 4 --out $(DYNAMIC_DIR) $(DYNAMIC_ARGS)
+
+# Bad inputs of the decap swap and the dynamic drop, each of which must fail
+# with its own message, beside the cases that must pass
+DYNAMIC_CASES := tests/cases/dynamic/grid
+DYNAMIC_SMALL = python3 scripts/dynamic_drop.py --def $(DYNAMIC_CASES)/grid.def --lef $(TECH_LEF) $(STDCELL_LEF) \
+  --spef $(DYNAMIC_CASES)/grid.spef --liberty $(STDCELL_TYP_LIB) --signoff-power $(DYNAMIC_CASES)/instances.tsv \
+  --signoff-drop $(DYNAMIC_CASES)/VDD.voltage.csv $(DYNAMIC_CASES)/VSS.voltage.csv --threads 2
+define must_fail
+	@$(1) > $(DYNAMIC_DIR)/tests/last.log 2>&1 && { cat $(DYNAMIC_DIR)/tests/last.log; echo "passed, but must fail: $(1)"; exit 1; } || true
+	@grep -q '$(2)' $(DYNAMIC_DIR)/tests/last.log || { tail -5 $(DYNAMIC_DIR)/tests/last.log; echo "no '$(2)' from: $(1)"; exit 1; }
+	@echo "failed as it must: $(2)"
+endef
+dynamic-tests:
+	rm -rf $(DYNAMIC_DIR)/tests && mkdir -p $(DYNAMIC_DIR)/tests
+	python3 scripts/decap_swap.py --def tests/cases/decap_swap_blocked.def --lef $(TECH_LEF) $(STDCELL_LEF) \
+	  --liberty $(STDCELL_TYP_LIB) --dry-run --expect-swaps 5 | tail -3
+	$(call must_fail,python3 scripts/decap_swap.py --def tests/cases/decap_swap_blocked.def --lef $(TECH_LEF) $(STDCELL_LEF) --liberty $(STDCELL_TYP_LIB) --dry-run --expect-swaps 6,FAIL 5 cells swapped)
+	python3 scripts/dynamic_activity.py --check-vcd tests/cases/dynamic/two_windows.vcd
+	$(call must_fail,python3 scripts/dynamic_activity.py --check-vcd tests/cases/dynamic/window_cut_off.vcd,cut off)
+	$(call must_fail,python3 scripts/dynamic_activity.py --check-vcd tests/cases/dynamic/bad_line.vcd,not understood)
+	$(DYNAMIC_SMALL) --activity $(DYNAMIC_CASES)/full_rate.npz --mean $(DYNAMIC_CASES)/mean.npz --out $(DYNAMIC_DIR)/tests/pass | tail -1
+	$(call must_fail,$(DYNAMIC_SMALL) --activity $(DYNAMIC_CASES)/full_rate.npz $(DYNAMIC_CASES)/step.npz --out $(DYNAMIC_DIR)/tests/step,FAIL step: dip)
+	$(call must_fail,$(DYNAMIC_SMALL) --activity $(DYNAMIC_CASES)/full_rate.npz $(DYNAMIC_CASES)/missing.npz --out $(DYNAMIC_DIR)/tests/missing,missing input)
+	$(call must_fail,$(DYNAMIC_SMALL) --def $(DYNAMIC_CASES)/no_wiring.def --activity $(DYNAMIC_CASES)/full_rate.npz --out $(DYNAMIC_DIR)/tests/wiring,no supply wiring)
+	$(call must_fail,$(DYNAMIC_SMALL) --activity $(DYNAMIC_CASES)/full_rate.npz --mean $(DYNAMIC_CASES)/mean.npz --tolerance 0.05 --out $(DYNAMIC_DIR)/tests/tolerance,FAIL)
+	$(DYNAMIC_SMALL) --activity $(DYNAMIC_CASES)/full_rate.npz --drop-taps north --out $(DYNAMIC_DIR)/tests/north | grep -i "taps\|PASS"

@@ -1,0 +1,1 @@
+set ::so::sources [list [list "TopMetal1" [list "21000" "0" "29000" "5000"]] [list "TopMetal1" [list "21000" "55480" "29000" "60480"]] [list "TopMetal1" [list "71000" "0" "79000" "5000"]] [list "TopMetal1" [list "71000" "55480" "79000" "60480"]]]
