@@ -13,7 +13,20 @@ release 1.3, and DR-39 to DR-50 come from the review of its plan. DR-51 to
 DR-62 come from the review of the plan of release 1.4: the sample count on
 the free clock, the spare cells and the metal-only ECO. DR-63 to DR-78 come
 from the review of the power-integrity plan of release 1.5, and their figures
-were recomputed from release 1.4's layout and sign-off reports. Each row gives the
+were recomputed from release 1.4's layout and sign-off reports. Of these,
+release 1.5 carries out DR-63 in part (every cycle of a window is judged, the
+cycle of most charge is marked in every scenario, and the pulse widths are
+stated; the runs at half and double the width were not made), DR-67 (the
+first read is marked in the search start's window), DR-68 (the reachable
+capacitance is stated, the swap tries both offsets and two ``decap_4`` in a
+blocked ``fill_8``), DR-69 (0.22 um kept everywhere), DR-70 (timing signed
+off again), DR-71 (the swapped cells are named ``decap_swap_*``), DR-72
+(``netlist`` kept, the base layers change), DR-73 (the bad inputs in ``make
+dynamic-tests``), DR-74 in part (20% tolerance, full-rate window only), DR-76
+in part (regions by band, channel and unit; no east region and no SRAM
+pins) and DR-78. DR-64, DR-65, DR-66 (the mean over the window, not the
+cycle), DR-75 (scan shift) and DR-77 are not carried out, and the droop stays
+open. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Bench runs are named by their ``+test`` plusarg.
 

@@ -64,11 +64,35 @@ VSS    552.88, 1611.28, 2669.68
 
 Connect the chip's TopMetal2 grid to every tap. The block's static drop is
 computed with the current entering at these twelve taps alone. It is held to
-1.6% of the supply on each rail at full-rate power (108.7 mW at the typical
-corner). The memory self-test is the peak: it draws about 1.62 times the
-full-rate power, and its own drop is held to the same 1.6%. The drop of the
-chip's grid adds to that of the
+1.6% of the supply on each rail at full-rate power (109.8 mW at the typical
+corner in release 1.5). The memory self-test is the peak by sign-off's power
+analysis: it draws about 1.63 times the full-rate power, and its own drop is
+held to the same 1.6%. The drop of the chip's grid adds to that of the
 block, so the chip's drop budget must leave the block its share.
+
+The block's droop budget assumes that the chip delivers at least 1.164 V
+(1.2 V less 3%) at the taps at every instant, its own TopMetal2 drop and the
+package's droop included. Hold the taps to that in your chip's analysis, and
+give the block's taps the chip's decoupling, since the block's own analysis
+holds the taps ideal.
+
+The block's own dynamic analysis (``make dynamic-drop``) finds a dip of up to
+298 mV below the cycle's mean at large clock and repair buffers in the burst
+after each clock edge, and 110 to 139 mV at the 99th percentile across the
+die, against its budget of 36 mV (specification, Power integrity). This is
+an open item of the block: its Metal1 rails reach the straps only every
+75.6 um. Take it into account in the chip's timing margins, or ask for the
+denser grid of a later release. Release 1.5 holds 3.84 nF of decap cells
+between the rails, 5.7 to 6.8 nF with its quiescent nodes, n-wells and grid.
+
+.. image:: images/dynamic_full_rate.png
+   :alt: worst dip per 8 um tile at the search start, release 1.5
+   :width: 600
+
+The map gives the worst dip per 8 um tile in the full-rate window around a
+search start (run ``dyn_15``, ``make dynamic-drop`` on the release
+layout). The SRAMs are dark grey, and the taps are boxed on the north and south edges. The self-test's maps are in the run's
+folder (``build/dynamic``).
 
 Clocks and resets
 -----------------

@@ -912,7 +912,7 @@ Droop budget
    Quantity                         Bound                Meaning
    ================================ ==================== ==================================================
    dip                              at most 36 mV        the cell's ``VDD`` - ``VSS`` below its own mean
-                                                         over the same clock cycle
+                                                         over the solved window
    lowest supply                    at least 1.116 V     the cell's instantaneous ``VDD`` - ``VSS``, against
                                                          1.2 V x (1 - 0.04 - 0.03)
    ================================ ==================== ==================================================
@@ -920,8 +920,12 @@ Droop budget
    The first bounds the step alone, the second the static drop and the step
    together. The grid and the capacitance between the rails settle in under
    a nanosecond (the rails' resistance to the taps, about 0.1 ohm each, with
-   3 to 6 nF), so a cycle's mean is the static level of that cycle's current,
-   and the dip does not depend on how many cycles the window holds. The
+   3 to 6 nF), so a cycle's mean is the static level of that cycle's current.
+   The analysis takes the mean over its solved window of seven cycles, which
+   across a step lies between the static levels before and after it. At the
+   largest rise of current from one cycle to the next (127 mA, on the two
+   rails' 0.2 ohm) those levels differ by about 25 mV, so a dip read against
+   the cycle's own mean could differ by about half that. The
    droop that lasts longer than a few cycles is set by the package and the
    chip's own decoupling, which belong to the chip, so the analysis holds the
    taps at 1.2 V and 0 V. The chip must deliver 1.164 V (1.2 V less its 3%)
@@ -967,8 +971,9 @@ Dynamic drop analysis
    Grid
       Each rail's supply wiring and vias from the routed DEF, with the kit's
       sheet and via resistances, fed at the six TopMetal1 taps of the rail.
-      Cells attach to the rails of their row and macros to the grid at their
-      supply pins.
+      A node stands every 5 um on Metal1 and every 20 um above, and at every
+      via, joint and tap (449,301 in all). Cells attach to the rails of their
+      row and macros to the grid at the vias on their supply pins.
 
    Capacitance
       The terms of the lumped model below, placed where they stand: the decap
@@ -979,26 +984,34 @@ Dynamic drop analysis
       For every toggle in the simulation, the driving cell's internal energy
       from the typical Liberty and, for a rising output, the charge of its
       net's load from the extraction, and the internal energy of every clock
-      pin that toggles. An SRAM draws its access energy at its clock edge.
-      The netlist simulation has no delays, so each charge is placed in its
-      cycle by the cell's timing and drawn as a short triangular pulse.
-      Leakage is a constant current.
+      pin that toggles. An SRAM draws its read or write energy at its clock
+      edge, from the Liberty group that ``A_BIST_EN`` selects. The netlist
+      simulation has no delays, so each charge is placed in its cycle at its
+      net's arrival, propagated from the clock ports through the cells'
+      typical delays (register clock pins at 0 to 2.29 ns, SRAM clock pins at
+      about 0.8 ns), and drawn as a triangular pulse 0.1 ns wide for a cell
+      and 1.0 ns for an SRAM. Leakage is a constant current.
 
    Solve
-      A transient solve of both rails together over the cycles of each
-      scenario, at a time step that resolves an edge, from the steady state
-      of the window's mean current.
+      A transient solve of both rails together by backward Euler at 20 ps
+      (a cycle is 333 steps), over 2 cycles before each mark and 6 from it,
+      from the steady state of the window's mean current. The cycle that
+      draws the most charge is marked in every scenario.
 
    Calibration
       A static solve of the same grid with sign-off's power per instance is
       set beside sign-off's static drop of the full-rate window, and the mean
       current of the activity beside sign-off's power. The analysis fails if
-      either differs by more than its stated tolerance (Results).
+      either differs by more than 20%. Sign-off's power adds a clock pin's
+      energy table without a condition to its conditional ones, so the mean
+      is weighed the same way for the comparison. The charge model's own sum
+      is about 16% lower, all of it in the flip-flops' clock pins, and the
+      transient uses the model's own charges.
 
    Output
       The worst dip and the lowest supply for each scenario, in each region
       (each depth-bin band, the engine channels, the front ends, the event
-      builder, the formatter, the east region and the test logic), the worst
+      builder, the formatter and the test logic), the worst
       cells with their place and time, and a map of the worst dip. The test
       logic (the TAP, the self-test controller and the register bridge) is
       not fenced, so it is found by instance name.
@@ -1064,6 +1077,51 @@ Decap
    decap are not part of the netlist, so no exception is needed, and a
    buffer put into a former fill site would fail the netlist check.
 
+Results
+   Decap in place of fill (``make route``, report ``reports/decap_swap.txt``)
+   took 83,452 of the 120,694 ``sg13g2_fill_8`` and ``sg13g2_fill_4``
+   cells: 61,804 ``sg13g2_decap_8`` and 21,648 ``sg13g2_decap_4``, 2.58 nF
+   and 0.057 mW of leakage at the typical corner. The others lie under a
+   Metal1 wire (37,242) or a via (23,948). The block now holds 130,117 decap
+   cells and 3.84 nF.
+
+   The dynamic analysis (runs ``dyn_14`` and ``dyn_15``), with each layout's
+   own activity and sign-off's figures of the same layout:
+
+   =================== ============ ================== ============ ================== ================
+   Scenario            Release 1.4  Release 1.4        Release 1.5  Release 1.5        Bound
+                       worst dip    lowest supply      worst dip    lowest supply
+   =================== ============ ================== ============ ================== ================
+   search start        332.0 mV     0.837 V            298.1 mV     0.871 V            36 mV, 1.116 V
+   self-test start     195.1 mV     0.984 V            169.8 mV     1.009 V            36 mV, 1.116 V
+   group change        220.9 mV     0.956 V            218.7 mV     0.958 V            36 mV, 1.116 V
+   self-test steady    190.9 mV     0.984 V            165.7 mV     1.009 V            36 mV, 1.116 V
+   =================== ============ ================== ============ ================== ================
+
+   The full-rate window's scenario holds the search start, the first read
+   of the 20 search macros two cycles before it (the largest rise, 845 pC
+   from one cycle to the next) and its steady cycles. Across the die the
+   99th percentile of the dip is 139 mV at the search start and 110 to
+   135 mV in the self-test. The worst cells are large clock and repair
+   buffers (``sg13g2_buf_16`` and ``sg13g2_buf_4``) in the burst 1.3 to
+   2.3 ns after the edge. A study with every decap cell at three times its
+   capacitance (``--decap-scale 3``, 11.5 nF of decap and 13.7 nF in all)
+   still gives 257.6 mV at the search start and 136 to 201 mV in the
+   self-test, so more decap in the same places cannot meet the bounds
+   either. The burst lasts about 2 ns, and the rails reach the
+   straps only through the via stacks under the TopMetal1 straps, 75.6 um
+   apart on each rail, so the capacitance refills within about 0.4 ns and
+   carries little of the burst. The bounds are missed in every scenario and
+   stay open (README). Meeting them needs a denser grid, Metal2 straps over
+   the rails or via stacks at every Metal5 strap, or a spread of the clock
+   arrivals, both a new layout.
+
+   The calibration passes: sign-off's power over the full-rate window, at
+   the grid's own static solve, gives 10.07 mV on ``VDD`` and 9.91 mV on
+   ``VSS`` against sign-off's 9.66 and 8.42 mV (1.04 and 1.18), and the
+   activity's mean, weighed as sign-off weighs it, is 107.5 mW against
+   109.8 mW (0.98).
+
 Lumped model
    ``make decap-model`` bounds the droop of the engines' step by a charge
    balance on the whole die, as a cross-check of the dynamic analysis. The
@@ -1093,8 +1151,9 @@ Lumped model
 
    That gives a droop of 53.6 mV with every quiescent node in full and
    71.3 mV with half of each, so the budget needs ``C = Q / 36 mV = 6.2 nF``.
-   With the swap's 2.47 nF and the quiescent nodes at half, the block holds
-   5.60 nF, a droop of 39.9 mV. The first read of the search macros draws
+   On release 1.5 (run ``decap_15``) the decap cells hold 3.837 nF and the
+   block 5.717 to 6.756 nF in all, a droop of 39.1 mV with the quiescent
+   nodes at half and 33.1 mV with them in full. The first read of the search macros draws
    about 709 pC at one edge and the self-test's first writes about 481 pC,
    from the macros' Liberty, so on this model decap alone cannot meet the
    budget for those edges. The model is an upper bound, since it leaves out
