@@ -283,18 +283,19 @@ fill must bring each layer within the kit's density rules. Run the fill on
 the merged GDS, where it sees the block's own shapes, because the abstract
 blocks Metal1 to TopMetal1 over the whole die.
 
-The kit's density deck measured release 1.4's layout as follows (run
-``density_14``), over its outline of 6,325,594 um2 and in windows of
+The kit's density deck measured release 1.5's layout as follows (run
+``density_15``), over its outline of 6,325,594 um2 and in windows of
 800 x 800 um at a step of 400 um. A window is named by its south-west corner
-in um. Release 1.3's ``g2e`` gave the same picture within 0.3 points.
+in um. The decap cells raised Activ from 35.45% and Metal1 from 31.89% on
+release 1.4 (``density_14``); the other layers are release 1.4's.
 
 ========= ====== ========= ======================= =============== ========== ====================================
 Layer     Block  Rule      Lowest window           Highest window  Window     Fill must add over the block
                                                                    rule
 ========= ====== ========= ======================= =============== ========== ====================================
-Activ     35.45% 35 to 55% 34.56% (2381, 1188)     36.50%          25 to 65%  nothing
-GatPoly   22.77% 15% min                                                      nothing
-Metal1    31.89% 35 to 60% 29.35% (2381, 0)        35.20%          25 to 75%  196,726 um2 (3.11 points)
+Activ     37.20% 35 to 55% 36.53% (2381, 800)      38.67%          25 to 65%  nothing
+GatPoly   22.89% 15% min                                                      nothing
+Metal1    36.98% 35 to 60% 36.21% (2381, 400)      37.91%          25 to 75%  nothing
 Metal2    17.32% 35 to 60% 10.77% (0, 1188)        25.21%          25 to 75%  1,118,365 um2 (17.68 points)
 Metal3    22.46% 35 to 60% 11.59% (0, 0)           33.02%          25 to 75%  793,229 um2 (12.54 points)
 Metal4    19.30% 35 to 60% 10.50% (0, 0)           30.03%          25 to 75%  993,118 um2 (15.70 points)
@@ -304,14 +305,14 @@ TopMetal2 0%     25 to 70%                                                    1,
 ========= ====== ========= ======================= =============== ========== ====================================
 
 No layer reaches a maximum, in total or in any window, so the fill only
-adds. Metal1 to Metal5 and both top metals are under their global minimum.
+adds. Metal2 to Metal5 and both top metals are under their global minimum.
 Metal2 to Metal5 also have windows under the window minimum of 25%: 26, 12,
 20 and 6 of the 28 windows, the worst of them 14.23, 13.41, 14.50 and 5.02
 points short, with the lowest windows on the west edge. The fill must
 therefore cover the whole block rather than only reach the global figure.
-Activ is 0.45 points over its global minimum and every Activ window is over
-25%, so the block needs no Activ fill, but it adds little margin to the
-chip's. TopMetal2 is the chip's own layer, and the chip's grid over the
+Activ is 2.2 points and Metal1 2.0 points over their global minimum and
+every window of both is over 25%, so the block needs no Activ or Metal1
+fill. TopMetal2 is the chip's own layer, and the chip's grid over the
 block counts toward it.
 
 The block was timed and extracted without fill, so the capacitance that the
@@ -320,7 +321,7 @@ metal fill adds to its wires is not in its timing models.
 ``make density`` measures a layout again. It runs the kit's deck with its
 window minimums raised to 100%, so that the deck lists every window, and
 judges each layer against the kit's own limits. The run takes about an hour
-on 4 threads (2,920 s on release 1.4 beside other runs), because the deck
+on 4 threads (3,408 s on release 1.5 beside other runs), because the deck
 measures each listed window on its own.
 
 Hand-off views

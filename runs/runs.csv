@@ -89,3 +89,18 @@ handoff_14,2026-12-25,e1675a9,make handoff on signoff_22's build,,,,,,,"first ru
 density_14,2026-12-25,ba140eb,make density on signoff_22's build,,,,,,,"Activ 35.45%, GatPoly 22.77% met; Metal1 31.89%, Metal2 17.32%, Metal3 22.46%, Metal4 19.30%, Metal5 27.21%, TopMetal1 21.12%, TopMetal2 0% under their minimum; fill must add 3.11 to 25 points; 2,920 s at 4 threads"
 ci18,2026-12-25,e1675a9,".ci/run from a clean clone, empty HOME",0.046,,0.035,,0,,"passed in 1,764 s: base bit for bit, metal-only ECO (branch from clknet_leaf_12_clk), flow gate, equivalence exit 0 and the rest of make ci"
 drc_extra_14,2026-12-25,ba140eb,"sign-off (drc) on release 1.4 with the kit's extra rules (make drc-extra)",,,,,0,,"862 rules, 0 violations, 4,163 s; a first start was stopped when memory ran short beside the release run"
+swap_15a,2026-12-25,d734220,"decap swap on release 1.4's DEF, the script before its decap_4 options in a fill_8",,,,,,,"77,202 of 120,694 fill_8 and fill_4 swapped, 2.470 nF, 43,492 refused under a wire (30,198 also a via); check_placement passed; router rule check 92 markers before and after"
+frozen_15,2026-12-25,d734220,sign-off (frozen) on swap_15a,,,,,,,"except FILLER_* failed (no change matched, fill is not in the netlist); netlist, logic, clock_tree, placement, pins, pin_order, outline kept: 7 of 7 passed, 0 changes"
+swap_15,2026-12-25,d734220,make route (the decap stage) on release 1.4's ECO,,,,,,,"83,452 fill cells swapped: 61,804 decap_8 and 21,648 decap_4, 2.582 nF, 0.057 mW leakage; 37,242 refused under a wire; 130,117 decap cells, 3.837 nF in all"
+early_15,2026-12-25,7a89339,"sign-off (slack, electrical, clocks, power, ir, frozen, placement, routing) on swap_15, kit Liberty",0.132,,0.033,,0,,"8 of 8 passed; power 109.8 mW; drop 0.805% VDD, 0.701% VSS; frozen 0 changes"
+drc_extra_15,2026-12-25,d734220,"sign-off (drc) on swap_15 with the kit's extra rules (make drc-extra)",,,,,0,,"862 rules, 0 violations, 4,671 s"
+dyn_14,2026-12-25,937188d,dynamic drop on release 1.4 (before),,,,,,,"worst dip 332.0 / 195.1 / 220.9 / 190.9 mV at search start, self-test start, group change, steady; lowest 0.837 V; limits 36 mV and 1.116 V missed"
+dyn_15a,2026-12-25,937188d,dynamic drop on swap_15a,,,,,,,"298.7 / 170.7 / 216.7 / 166.6 mV; lowest 0.870 V; missed"
+dyn_15,2026-12-25,937188d,make dynamic-drop on swap_15 with early_15's power and drop,,,,,,,"298.1 / 169.8 / 218.7 / 165.7 mV; lowest 0.871 V; calibration 1.04 and 1.18 of static drop, mean 0.98 of power; missed, listed as pending"
+dyn_15x3,2026-12-25,937188d,"dynamic drop on swap_15, decap at three times its capacitance (study)",,,,,,,"257.6 / 140.6 / 201.2 / 136.2 mV; lowest 0.912 V; still missed: the rails, not the capacitance, limit the burst"
+decap_15,2026-12-25,937188d,make decap-model on swap_15,,,,,,,"decap cells 3.837 nF; 5.717 to 6.756 nF in all; droop 39.1 mV (half) and 33.1 mV (full) against 36 mV"
+ci19,2026-12-26,ead84bf,".ci/run from a clean clone, empty HOME",0.043,,0.036,,0,,"passed in 2,222 s with the decap stage and make dynamic-tests; ran beside signoff_24a"
+signoff_24a,2026-12-26,8de9a3f,make signoff --record from a clean clone,,,,,,,"sign-off killed when memory ran out beside ci19 after 20 checks had passed; make signoff run again whole in the same clone (signoff_24)"
+density_15,2026-12-26,d734220,make density on swap_15,,,,,,,"Activ 37.20%, GatPoly 22.89%, Metal1 36.98% met; Metal2 17.32%, Metal3 22.46%, Metal4 19.30%, Metal5 27.21%, TopMetal1 21.12%, TopMetal2 0% under their minimum; 3,408 s at 4 threads"
+signoff_24,2026-12-26,8de9a3f,"make signoff --record from a clean clone, empty HOME, run again whole",0.132,,0.033,,0,2201780,"SIGNOFF PASS 30 checks; exit 0 after 4,560 s; power 109.8 mW, drop 0.805%/0.701%; peak 179.8 mW, 1.283%/1.278%; dynamic drop passed with the droop listed as pending (298.1 mV at the search start)"
+handoff_15,2026-12-26,8de9a3f,make handoff on signoff_24's build,,,,,,,"every view written and read back; slack within 0.116 ns of the flow's; 448 s"

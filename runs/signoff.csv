@@ -16,11 +16,11 @@ irkutskel_dpp,core_area_um2,6.21381e+06
 irkutskel_dpp,die_area_um2,6.32559e+06
 irkutskel_dpp,excepted_endpoints,18492
 irkutskel_dpp,exceptions,25
-irkutskel_dpp,hold_slack_ns,0.063753
+irkutskel_dpp,hold_slack_ns,0.032534
 irkutskel_dpp,max_delays_ns,116.666
 irkutskel_dpp,period_ns,6.666
-irkutskel_dpp,power_mw,108.539
-irkutskel_dpp,setup_slack_ns,0.312228
+irkutskel_dpp,power_mw,109.844
+irkutskel_dpp,setup_slack_ns,0.132138
 irkutskel_dpp,synth_cells,129521
 irkutskel_dpp,timed_endpoints,156562
 irkutskel_dpp,wire_length_um,9.93336e+06
