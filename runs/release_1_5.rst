@@ -68,6 +68,8 @@ Run                 What it decided
                     lines 99.117%, branches 97.460%; equiv 13,102 registers proved,
                     rtl with 2,969 of 44,432 points simulated; dynamic figures as
                     ``dyn_15``
+``signoff_25``      ``signoff run signoff/irkutskel_dpp.toml --release`` with its own ``--out``
+                    in the same clone: SIGNOFF PASS, 31 checks, record 27 of 27, 2,472 s
 ``handoff_15``      ``make handoff`` on ``signoff_24``'s build: every view written and read
                     back, read-back slack within 0.116 ns of the flow's; 448 s
 ``density_15``      ``make density`` on ``swap_15``: Activ 37.20%, GatPoly 22.89% and

@@ -104,3 +104,4 @@ signoff_24a,2026-12-26,8de9a3f,make signoff --record from a clean clone,,,,,,,"s
 density_15,2026-12-26,d734220,make density on swap_15,,,,,,,"Activ 37.20%, GatPoly 22.89%, Metal1 36.98% met; Metal2 17.32%, Metal3 22.46%, Metal4 19.30%, Metal5 27.21%, TopMetal1 21.12%, TopMetal2 0% under their minimum; 3,408 s at 4 threads"
 signoff_24,2026-12-26,8de9a3f,"make signoff --record from a clean clone, empty HOME, run again whole",0.132,,0.033,,0,2201780,"SIGNOFF PASS 30 checks; exit 0 after 4,560 s; power 109.8 mW, drop 0.805%/0.701%; peak 179.8 mW, 1.283%/1.278%; dynamic drop passed with the droop listed as pending (298.1 mV at the search start)"
 handoff_15,2026-12-26,8de9a3f,make handoff on signoff_24's build,,,,,,,"every view written and read back; slack within 0.116 ns of the flow's; 448 s"
+signoff_25,2026-12-26,8de9a3f,"signoff run --release, own --out, on signoff_24's clone",0.132,,0.033,,0,2201780,"SIGNOFF PASS 31 checks, record 27 of 27, 2,472 s"
