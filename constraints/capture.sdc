@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 
 source [file join $constraints_dir clocks_scan.sdc]
 
-# functional capture, synchronizers and reset synchronizers bypassed
+# functional capture, reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 # scan enable low, so the functional paths capture
 set_case_analysis 0 [get_ports scan_en]

@@ -5,7 +5,7 @@ source /opt/signoff/sdc.tcl
 
 source [file join $constraints_dir clocks_scan.sdc]
 
-# scan chains shift, synchronizers and reset synchronizers bypassed
+# scan chains shift, reset synchronizers bypassed
 set_case_analysis 1 [get_ports test_mode]
 # scan chains shift
 set_case_analysis 1 [get_ports scan_en]

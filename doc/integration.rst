@@ -187,7 +187,7 @@ Scan
    half a cycle later and the next clock cannot race it. Every other chain
    holds ``clk`` flip-flops only. Capture runs with ``test_mode`` high and
    ``scan_en`` low, with the synchronizers and reset synchronizers bypassed.
-   The falling-edge ``tdo`` and ``tdo_en`` stages of the TAP are in no chain,
+   The falling-edge ``tdo``, ``tdo_en`` and MBIST run-level stages of the TAP are in no chain,
    because the kit has no falling-edge scan flip-flop. Each ``scan_out`` is
    gated with ``test_mode``, so it stays low in use.
 
@@ -231,8 +231,9 @@ Memory self-test
       significant bit first. Capture again while ``busy`` is 1.
    4. The macros pass when ``done`` is 1 and ``fail`` and ``aborted`` are 0.
 
-   The TAP holds the result until the next test starts, but ``done`` follows
-   the core and reads 0 after ``rst_n``.
+   The block keeps the result until the next test starts, across ``rst_n``
+   alone and ``trst_n`` alone, but ``done`` reads 0 after ``rst_n``. Both
+   resets low together, as at power-on, clear it.
 
    ======= ==============================================================
    Bits    Field of MBIST_STATUS

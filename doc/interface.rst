@@ -177,12 +177,16 @@ rst_n          ``evt_valid`` low and ``adc_valid`` ignored until release. From t
                cycles of the reset, because the copy of the reset is synchronized.
                That acknowledge stays high until ``reg_req`` falls. Settings and
                counters return to their reset values; tables keep their rows. A
-               running self-test ends as aborted.
+               running self-test ends as aborted. The MBIST result is kept, but
+               its ``done`` reads 0.
 rst_reg_n      ``reg_ack`` low. ``PAGE``, the staged low word and the held high word
                clear. After release no request is taken for 16 ``clk_reg`` cycles.
                The host writes ``PAGE`` again and repeats the whole row operation
                that was in flight.
-trst_n         TAP in Test-Logic-Reset with IDCODE; MBIST keeps running.
+trst_n         TAP in Test-Logic-Reset with IDCODE; MBIST keeps running, and its result
+               is kept.
+both           ``rst_n`` and ``trst_n`` low together for at least three ``clk`` cycles,
+               as at power-on, also clear the MBIST result.
 ============== ============================================================================
 
 The minimum lengths are 160 ns for ``rst_n``, 80 ns for ``rst_reg_n`` and
@@ -197,8 +201,9 @@ and ``tdo`` is 0 whenever ``tdo_en`` is low. Both change on the falling edge of
 ``tck`` and ``trst_n`` clears both. Connect ``tdo_en`` to the enable of the
 chip's TDO driver, which must be high impedance outside the shift states.
 
-``trst_n`` also clears the MBIST run level. A running self-test ignores that
-fall, and the next write of 1 through MBIST_CTRL after the test has ended
+The run level of MBIST_CTRL is updated on the falling edge of ``tck`` in
+Update-DR. ``trst_n`` clears it. A running self-test ignores a fall of the
+level, and the next write of 1 through MBIST_CTRL after the test has ended
 starts a new test. A rise of the run level while a test runs is ignored.
 
 ============ ====== ====== ==================================================
@@ -228,8 +233,15 @@ Bits    Field
 39..38  0
 ======= ==============================================================
 
-``fail``, the fail bits and the first failure are held in the TAP from the end
-of a test until the next test starts. ``done`` follows the core, so it reads 0
-after ``rst_n`` while the rest of the result stays held. A test that ``rst_n``
-cuts short reads ``aborted`` with ``done`` 0. A test is started by writing 1 to
-MBIST_CTRL after it was 0. It takes about 8,200 ``clk`` cycles.
+The result is kept in the ``clk`` domain. ``fail``, the fail bits and the first
+failure are kept from the end of a test until the next test starts, across
+``rst_n`` alone and ``trst_n`` alone. ``done`` reads 0 after ``rst_n``. A test
+that ``rst_n`` cuts short reads ``aborted`` with ``done``, ``fail``, the fail
+bits and the first failure 0. After ``rst_n`` and ``trst_n`` low together every
+field reads 0 until a test starts.
+
+The block holds the result while the TAP is in Capture-DR with MBIST_STATUS
+selected, so every bit of a capture comes from one result, with ``tck``
+running or stopped between operations, as long as a ``tck`` period lasts at
+least four ``clk`` periods. A test is started by writing 1 to MBIST_CTRL after
+it was 0. It takes about 8,200 ``clk`` cycles.

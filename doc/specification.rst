@@ -358,7 +358,7 @@ pending in ``clk_reg`` is issued again after release and performed then. The
 copy reaches ``clk_reg`` through two stages on both edges, so ``rst_n`` must
 stay low for 4 ``clk_reg`` cycles to be seen there. A self-test in progress is
 cut short and reported as aborted. ``rst_n`` never starts a self-test. The
-TAP keeps its copy of the last result, but ``done`` reads 0 after ``rst_n``.
+MBIST result is kept, but ``done`` reads 0 after ``rst_n``.
 
 ``rst_reg_n`` alone clears the port's handshake, the page register and the
 staged words. After release the ``clk_reg`` side holds its request low for 16
@@ -370,7 +370,11 @@ low word first, or a read from the low word).
 
 ``trst_n`` alone resets the TAP to Test-Logic-Reset with IDCODE selected and
 clears the MBIST run level. It does not stop a running self-test, because only
-a rise of the run level starts one.
+a rise of the run level starts one, and it leaves the MBIST result as it was.
+
+``rst_n`` and ``trst_n`` low together, as at power-on, also clear the MBIST
+result. The controller sees both through two ``clk`` stages, so they must
+overlap for three ``clk`` cycles.
 
 While a domain is in reset its ports accept nothing: no new request is
 acknowledged, ``adc_valid`` is ignored and ``evt_valid`` stays low.
@@ -387,13 +391,24 @@ clk      clk_reg bridge acknowledge level                     two-stage synchron
 clk      clk_reg read data                                    held stable while the acknowledge is high
 rst_n    clk_reg core reset copy                              two-stage synchronizer, both edges
 tck      clk     MBIST run level                              two-stage synchronizer
-clk      tck     MBIST busy and done levels                   two-stage synchronizer
-clk      tck     pass/fail, fail mask, first failing address  held stable while done is high
+tck      clk     MBIST result hold level                      two-stage synchronizer
+trst_n   clk     TAP reset level, for the power-on clear      two-stage synchronizer
+clk      tck     MBIST result                                 held while the hold level is high
 ======== ======= ============================================ ====================
 
 The payload registers of the bridge have no reset and load only for a new
 request. The MBIST run synchronizer and its edge detector reset to 1, so that
 only a later rise of the run level starts a test.
+
+The MBIST result lives in ``clk`` and changes only when a test starts, ends or
+is cut short, or at the power-on clear. The TAP raises its hold level on
+entering Capture-DR with MBIST_STATUS selected, and the result holds from the
+third ``clk`` cycle after that until the level falls. The capture edge comes one
+``tck`` period after entry, and the path from the result to the capture stage is
+bounded by one ``clk`` period, so the capture is whole while a ``tck`` period
+lasts at least four ``clk`` periods. The controller reads the end of a test
+through two stages without reset, because ``rst_n`` clears its run flags at any
+time, and the fail bits that it copies have no reset.
 
 Memory BIST
 -----------
@@ -439,7 +454,8 @@ MBIST bus
    the expected word in the next cycle. It returns one registered fail bit per
    macro, by page number, exactly four cycles after ``mbist_ctrl`` issued the
    read with ``mb_cmp`` set. ``mbist_ctrl`` keeps a sticky fail bit for each
-   page and the first failing page and address.
+   page and the first failing page and address, and copies them into the
+   result when the test ends.
 
 TAP
 ---
@@ -447,7 +463,9 @@ TAP
 The TAP follows 1149.1 with a 4-bit instruction register. ``tdo`` and its
 enable ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high
 only in Shift-IR and Shift-DR. Instructions and data registers are in the
-document *Irkutskel-DPP interface*.
+document *Irkutskel-DPP interface*. The run level of MBIST_CTRL is updated on
+the falling edge of ``tck`` in Update-DR, as 1149.1 asks of a data register's
+update stage.
 
 Test
 ----
@@ -455,8 +473,8 @@ Test
 Scan flip-flops replace every register after the floorplan, and sixteen chains
 are stitched by placement, equal in length within 1%. Chains 0 and 1 also carry
 the ``tck`` and ``clk_reg`` registers, with a lockup latch wherever a chain
-changes clock. The falling-edge ``tdo`` and ``tdo_en`` stages are kept out of the chains,
-because the kit has no falling-edge scan flip-flop. Clock gates take their
+changes clock. The falling-edge ``tdo``, ``tdo_en`` and MBIST run-level stages are kept
+out of the chains, because the kit has no falling-edge scan flip-flop. Clock gates take their
 test enable from ``scan_en``. The scan ports stand in the RTL with
 ``scan_out`` tied low until the chains are stitched.
 

@@ -503,16 +503,20 @@ module irkutskel_dpp #(
 
   // memory BIST
   logic        mbist_run;
-  logic        mbist_busy;
-  logic        mbist_done;
-  logic [20:0] mbist_fail_mask;
-  logic [4:0]  mbist_first_page;
-  logic [7:0]  mbist_first_addr;
+  logic        mbist_status_hold;
+  logic        mbist_result_busy;
+  logic        mbist_result_done;
+  logic        mbist_result_aborted;
+  logic [20:0] mbist_result_mask;
+  logic [4:0]  mbist_result_page;
+  logic [7:0]  mbist_result_addr;
 
   mbist_ctrl u_mbist (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .trst_n       (trst_n),
     .run          (mbist_run),
+    .status_hold  (mbist_status_hold),
     .seq_idle     (seq_idle),
     .fmt_idle     (fmt_idle),
     .start_wait   (mbist_start_wait),
@@ -528,11 +532,12 @@ module irkutskel_dpp #(
     .mb_checker   (mb_checker),
     .mb_cmp       (mb_cmp),
     .mb_fail      (mb_fail),
-    .busy         (mbist_busy),
-    .done         (mbist_done),
-    .fail_mask    (mbist_fail_mask),
-    .first_page   (mbist_first_page),
-    .first_addr   (mbist_first_addr)
+    .result_busy    (mbist_result_busy),
+    .result_done    (mbist_result_done),
+    .result_aborted (mbist_result_aborted),
+    .result_mask    (mbist_result_mask),
+    .result_page    (mbist_result_page),
+    .result_addr    (mbist_result_addr)
   );
 
   // test access port
@@ -544,11 +549,13 @@ module irkutskel_dpp #(
     .tdo              (tdo),
     .tdo_en           (tdo_en),
     .mbist_run        (mbist_run),
-    .mbist_busy       (mbist_busy),
-    .mbist_done       (mbist_done),
-    .mbist_fail_mask  (mbist_fail_mask),
-    .mbist_first_page (mbist_first_page),
-    .mbist_first_addr (mbist_first_addr)
+    .status_hold      (mbist_status_hold),
+    .result_busy      (mbist_result_busy),
+    .result_done      (mbist_result_done),
+    .result_aborted   (mbist_result_aborted),
+    .result_mask      (mbist_result_mask),
+    .result_page      (mbist_result_page),
+    .result_addr      (mbist_result_addr)
   );
 
 endmodule

@@ -7,15 +7,17 @@ module jtag_tap (
   output logic        tdo,
   output logic        tdo_en,
 
-  // MBIST run level, to the clk domain
+  // MBIST run level and result hold, to the clk domain
   output logic        mbist_run,
+  output logic        status_hold,
 
-  // MBIST status, clk domain
-  input  logic        mbist_busy,
-  input  logic        mbist_done,
-  input  logic [20:0] mbist_fail_mask,
-  input  logic [4:0]  mbist_first_page,
-  input  logic [7:0]  mbist_first_addr
+  // MBIST result, clk domain
+  input  logic        result_busy,
+  input  logic        result_done,
+  input  logic        result_aborted,
+  input  logic [20:0] result_mask,
+  input  logic [4:0]  result_page,
+  input  logic [7:0]  result_addr
 );
 
   typedef enum logic [3:0] {
@@ -107,72 +109,22 @@ module jtag_tap (
   assign select_ctrl   = instruction == MBIST_CTRL;
   assign select_status = instruction == MBIST_STATUS;
 
-  // synchronize busy and done
-  logic busy_sync;
-  logic done_sync;
-
-  sync_2ff #(
-    .WIDTH       (2),
-    .RESET_VALUE (2'b00)
-  ) u_status_sync (
-    .clk   (tck),
-    .rst_n (trst_n),
-    .d     ({mbist_done, mbist_busy}),
-    .q     ({done_sync, busy_sync})
-  );
-
-  // Sample the status while done is seen high, and clear it once a new test
-  // is seen running. It is held stable in clk while done is high.
-  logic [20:0] held_mask;
-  logic [4:0]  held_page;
-  logic [7:0]  held_addr;
-
+  // Ask the core to hold its result for the whole of Capture-DR. The hold
+  // reaches clk within three clk cycles, well before the capture edge one tck
+  // period later, so every bit is captured from one result.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      held_mask <= '0;
-      held_page <= 5'd0;
-      held_addr <= 8'd0;
-    end else if (busy_sync) begin
-      held_mask <= '0;
-      held_page <= 5'd0;
-      held_addr <= 8'd0;
-    end else if (done_sync) begin
-      held_mask <= mbist_fail_mask;
-      held_page <= mbist_first_page;
-      held_addr <= mbist_first_addr;
-    end
-  end
-
-  // A test cut short by rst_n ends with busy low and done still low. Busy
-  // must be seen low twice, because done rises in the clk cycle in which
-  // busy falls and its synchronizer may resolve one tck cycle later.
-  logic busy_delay;
-  logic test_seen;
-  logic aborted;
-
-  always_ff @(posedge tck or negedge trst_n) begin
-    if (!trst_n) begin
-      busy_delay <= 1'b0;
-      test_seen  <= 1'b0;
-      aborted    <= 1'b0;
+      status_hold <= 1'b0;
     end else begin
-      busy_delay <= busy_sync;
-      if (busy_sync) begin
-        test_seen <= 1'b1;
-        aborted   <= 1'b0;
-      end else if (done_sync) begin
-        test_seen <= 1'b0;
-      end else if (test_seen && !busy_delay) begin
-        test_seen <= 1'b0;
-        aborted   <= 1'b1;
-      end
+      status_hold <= (state_next == CAPTURE_DR) && select_status;
     end
   end
-
-  logic [39:0] status_word;
 
   // assemble MBIST_STATUS
-  assign status_word = {2'b00, held_addr, held_page, held_mask, aborted, |held_mask, done_sync, busy_sync};
+  logic [39:0] status_word;
+
+  assign status_word = {2'b00, result_addr, result_page, result_mask, result_aborted, |result_mask,
+                        result_done, result_busy};
 
   // shift 40, 32 or 1 bits through one register
   logic [39:0] dr_shift;
@@ -205,10 +157,11 @@ module jtag_tap (
     end
   end
 
-  // trst_n clears the run level, which a running self-test ignores because
-  // only a rise starts one. The synchronizer in mbist_ctrl resets to 1, so
-  // the level that rst_n leaves behind starts no test.
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the run level on the falling edge in Update-DR, as 1149.1 does.
+  // trst_n clears it, which a running self-test ignores because only a rise
+  // starts one. The synchronizer in mbist_ctrl resets to 1, so the level that
+  // rst_n leaves behind starts no test.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
     end else if (state == UPDATE_DR && select_ctrl) begin

@@ -2,9 +2,11 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        trst_n,
 
-  // run level from the TAP, tck domain
+  // run level and result hold from the TAP, tck domain
   input  logic        run,
+  input  logic        status_hold,
 
   // datapath
   input  logic        seq_idle,
@@ -25,12 +27,13 @@ module mbist_ctrl (
   output logic        mb_cmp,
   input  logic [20:0] mb_fail,
 
-  // status for the TAP
-  output logic        busy,
-  output logic        done,
-  output logic [20:0] fail_mask,
-  output logic [4:0]  first_page,
-  output logic [7:0]  first_addr
+  // result for the TAP
+  output logic        result_busy,
+  output logic        result_done,
+  output logic        result_aborted,
+  output logic [20:0] result_mask,
+  output logic [4:0]  result_page,
+  output logic [7:0]  result_addr
 );
 
   typedef enum logic [2:0] {
@@ -257,9 +260,9 @@ module mbist_ctrl (
     end
   end
 
-  assign busy = mbist_active;
-
   // hold done until the next start
+  logic done;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done <= 1'b0;
@@ -292,19 +295,14 @@ module mbist_ctrl (
     end
   end
 
-  // Clear the status only when the first element of group 0 ends, well after
-  // done has fallen, so that the TAP never samples it while it changes.
-  logic status_clear;
+  // Collect the fail bits of the running test. They have no reset, so that
+  // rst_n can never change them while the result below copies them.
+  logic [20:0] fail_mask;
+  logic [4:0]  first_page;
+  logic [7:0]  first_addr;
 
-  assign status_clear = (phase == MARCH) & ~group & (element == 4'd0) & (count == 8'hFF);
-
-  // collect the fail bits
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail_mask  <= '0;
-      first_page <= 5'd0;
-      first_addr <= 8'd0;
-    end else if (status_clear) begin
+  always_ff @(posedge clk) begin
+    if (start) begin
       fail_mask  <= '0;
       first_page <= 5'd0;
       first_addr <= 8'd0;
@@ -313,6 +311,76 @@ module mbist_ctrl (
       if (fail_mask == '0 && mb_fail != '0) begin
         first_page <= fail_page;
         first_addr <= addr_delay[3];
+      end
+    end
+  end
+
+  // see the test, the resets and the TAP's hold through two stages
+  logic [1:0] active_seen;
+  logic [1:0] done_seen;
+  logic [1:0] reset_seen;
+  logic [1:0] tap_reset_seen;
+  logic [1:0] hold_seen;
+
+  // rst_n clears mbist_active and done at any time, so these stages have no reset
+  always_ff @(posedge clk) begin
+    active_seen    <= {active_seen[0], mbist_active};
+    done_seen      <= {done_seen[0], done};
+    reset_seen     <= {reset_seen[0], rst_n};
+    tap_reset_seen <= {tap_reset_seen[0], trst_n};
+    hold_seen      <= {hold_seen[0], status_hold};
+  end
+
+  // rst_n and trst_n low together are the power-on reset
+  logic power_on;
+  logic frozen;
+  logic test_seen;
+  logic started;
+
+  assign power_on = ~reset_seen[1] & ~tap_reset_seen[1];
+  assign frozen   = hold_seen[1];
+  assign started  = active_seen[1] | test_seen | result_busy;
+
+  // Remember a test that starts while the TAP holds the result, so that a
+  // test that also ends in that time is still reported.
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      test_seen <= 1'b0;
+    end else if (active_seen[1]) begin
+      test_seen <= 1'b1;
+    end else if (!frozen) begin
+      test_seen <= 1'b0;
+    end
+  end
+
+  // Keep the result in clk and change it only when a test starts, ends or is
+  // cut short. It holds while the TAP captures it, and neither rst_n nor
+  // trst_n alone clears it.
+  always_ff @(posedge clk) begin
+    if (power_on) begin
+      result_busy    <= 1'b0;
+      result_done    <= 1'b0;
+      result_aborted <= 1'b0;
+      result_mask    <= '0;
+      result_page    <= 5'd0;
+      result_addr    <= 8'd0;
+    end else if (!frozen) begin
+      if (active_seen[1]) begin
+        result_busy    <= 1'b1;
+        result_done    <= 1'b0;
+        result_aborted <= 1'b0;
+        result_mask    <= '0;
+        result_page    <= 5'd0;
+        result_addr    <= 8'd0;
+      end else if (started) begin
+        result_busy    <= 1'b0;
+        result_done    <= done_seen[1];
+        result_aborted <= ~done_seen[1];
+        result_mask    <= done_seen[1] ? fail_mask : '0;
+        result_page    <= done_seen[1] ? first_page : 5'd0;
+        result_addr    <= done_seen[1] ? first_addr : 8'd0;
+      end else if (!done_seen[1]) begin
+        result_done <= 1'b0;
       end
     end
   end
