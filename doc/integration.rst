@@ -186,8 +186,9 @@ Scan
    latch is transparent while its launching clock is low, so the bit crosses
    half a cycle later and the next clock cannot race it. Every other chain
    holds ``clk`` flip-flops only. Capture runs with ``test_mode`` high and
-   ``scan_en`` low, with the synchronizers and reset synchronizers bypassed.
-   The falling-edge ``tdo``, ``tdo_en`` and MBIST run-level stages of the TAP are in no chain,
+   ``scan_en`` low, with the reset synchronizers bypassed; the two-stage
+   synchronizers of the crossings stay in the path. The falling-edge ``tdo``,
+   ``tdo_en`` and MBIST run-level stages of the TAP are in no chain,
    because the kit has no falling-edge scan flip-flop. Each ``scan_out`` is
    gated with ``test_mode``, so it stays low in use.
 

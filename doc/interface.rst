@@ -38,13 +38,17 @@ scan_out       out   16     all      scan chain outputs
 ============== ===== ====== ======== ==============================================
 
 ``test_mode`` and ``scan_en`` must be 0 in use. ``adc_valid`` may be high in at
-most one of any two consecutive ``clk`` cycles.
+most one of any two consecutive ``clk`` cycles. ``clk_reg`` and ``tck`` may run
+at any rate up to 25 and 20 MHz, and ``tck`` may stop at 0, as 1149.1 allows.
 
 ADC bus
    ``adc_data`` is sampled on the rising edge of ``clk`` at which ``adc_valid``
    is high. Samples are 12-bit ADC codes. While ``CTRL.run`` is 0, samples
    still update the baselines but open no window. While ``rst_n`` is asserted
-   ``adc_valid`` is ignored.
+   ``adc_valid`` is ignored. The release of ``rst_n`` is synchronized in two
+   stages, so the first sample is taken at the third rising ``clk`` edge after
+   ``rst_n`` rises (the fourth when ``rst_n`` rises within a setup time of the
+   first), and that sample has count 0.
 
 Event bus
    ``evt_valid`` is high for exactly one cycle with each event word, and
@@ -63,10 +67,20 @@ A transfer is a four-phase handshake in the ``clk_reg`` domain:
 3. The host drops ``reg_req``.
 4. The block drops ``reg_ack``. The host may then start the next transfer.
 
-The inputs are sampled on the rising edge of ``clk_reg``. An access to a
-register in the ``clk`` domain takes about four ``clk_reg`` cycles. A table
-access waits for the table slot of the search sequencer, at most one search
-(about 60 ``clk`` cycles). No write has an effect that depends on how often it is
+The inputs are sampled on the rising edge of ``clk_reg``. A table access waits
+for the table slot of the search sequencer, at most one search. At the rated
+clocks, counted in ``clk_reg`` cycles from the edge that launches ``reg_req`` on
+an idle port to the first edge that samples ``reg_ack`` high, an access takes:
+
+======================================================== ==========
+Access                                                   Cycles
+======================================================== ==========
+``PAGE``, a ``ROW_LOW`` write, a ``ROW_HIGH`` read       2
+a register in the ``clk`` domain                         5
+a table access that waits one search for its slot        at most 15
+======================================================== ==========
+
+No write has an effect that depends on how often it is
 done, and no read has a side effect, so any transfer can be repeated.
 
 Register map
@@ -109,8 +123,17 @@ Address   Name           Access Reset        Fields
 0x801+2r  ROW_HIGH_r     RW                  bits 63..32 of row ``r`` of the page
 ========= ============== ====== ============ ==========================================
 
-Counters are 32 bits and stop at their maximum. ``PAGE``, the staged low word
-and the held high word live in the ``clk_reg`` domain.
+``STATUS.mbist_active`` reads 0 while a start waits for the sequencer and the
+formatter, and 1 from the start to the end of the test. The queue level counts
+an event from its arrival cycle to the cycle in which the sequencer takes it,
+both included, so an event that is taken on arrival reads 1 for that one cycle.
+
+Counters are 32 bits and stop at their maximum. Each counts in one cycle, and a
+``COUNT_CLEAR`` write that lands in that cycle wins. ``EVENT_COUNT`` counts in
+the cycle of ``evt_valid``, ``DROP_COUNT`` in the dropped event's arrival cycle,
+and ``LOWE_COUNT`` seven cycles after the edge that takes the window's last
+sample. ``PAGE``, the staged low word and the held high word live in the
+``clk_reg`` domain.
 
 Table window
 ------------
@@ -132,7 +155,7 @@ Read
    returns the held word. Bits beyond a macro's width read 0.
 
 While MBIST runs a table transfer is acknowledged without effect, reads 0 and
-sets ``STATUS.table_busy``. A ``ROW_LOW`` read then also holds a high word of 0.
+sets ``STATUS.table_busy``, for pages 21 to 31 too. A ``ROW_LOW`` read then also holds a high word of 0.
 ``PAGE``, the staged low word and the held high word keep their values across
 ``rst_n`` alone.
 
@@ -152,7 +175,15 @@ MBIST start while an event is searched       MBIST waits until the sequencer and
 or formatted                                 formatter are idle
 event finished while MBIST runs              dropped and counted in ``MBIST_DROPS``
 events in the queue when MBIST starts        flushed and counted in ``MBIST_DROPS``
-window open when MBIST starts                the window is abandoned; no event
+window open when MBIST starts, including     the window is abandoned; no event
+one whose last sample is taken in the
+cycle before the test's first cycle
+window below ``max(EMIN, 1)`` whose event    counted in ``MBIST_DROPS`` when the
+is still in the event builder when MBIST     test's first cycle comes at or before
+starts                                       the sixth cycle after the edge that
+                                             takes the window's last sample, in
+                                             which its energy is compared with
+                                             ``EMIN``; otherwise in ``LOWE_COUNT``
 samples while MBIST runs                     ignored, and the front ends and
                                              baselines stop until the test ends; the
                                              sample count behind the event time
@@ -190,7 +221,9 @@ both           ``rst_n`` and ``trst_n`` low together for at least three ``clk`` 
 ============== ============================================================================
 
 The minimum lengths are 160 ns for ``rst_n``, 80 ns for ``rst_reg_n`` and
-100 ns for ``trst_n``.
+100 ns for ``trst_n`` at the rated clocks. With ``clk_reg`` or ``tck`` slower,
+they hold in the cycles that the document *Irkutskel-DPP specification* gives
+(section Clocks and resets).
 
 TAP
 ---
@@ -202,15 +235,17 @@ and ``tdo`` is 0 whenever ``tdo_en`` is low. Both change on the falling edge of
 chip's TDO driver, which must be high impedance outside the shift states.
 
 The run level of MBIST_CTRL is updated on the falling edge of ``tck`` in
-Update-DR. ``trst_n`` clears it. A running self-test ignores a fall of the
-level, and the next write of 1 through MBIST_CTRL after the test has ended
-starts a new test. A rise of the run level while a test runs is ignored.
+Update-DR. ``trst_n`` also clears it, and Test-Logic-Reset reached through
+``tms`` keeps it. The level must stay 1 until the test starts, and a fall while the
+start waits cancels it. A running self-test ignores a fall of the level, and
+the next write of 1 through MBIST_CTRL after the test has ended starts a new
+test. A rise of the run level while a test runs is ignored.
 
 ============ ====== ====== ==================================================
 Instruction  Code   Length Data register
 ============ ====== ====== ==================================================
 IDCODE       0b0001 32     0x1D9D0001 (version 1, part 0xD9D0, maker field 0)
-MBIST_CTRL   0b0100 1      run level; a rise starts a self-test
+MBIST_CTRL   0b0100 1      run level, captured and updated; a rise starts a self-test
 MBIST_STATUS 0b0101 40     captured status, below
 BYPASS       0b1111 1      bypass; every other code selects it too
 ============ ====== ====== ==================================================
@@ -237,8 +272,9 @@ The result is kept in the ``clk`` domain. ``fail``, the fail bits and the first
 failure are kept from the end of a test until the next test starts, across
 ``rst_n`` alone and ``trst_n`` alone. ``done`` reads 0 after ``rst_n``. A test
 that ``rst_n`` cuts short reads ``aborted`` with ``done``, ``fail``, the fail
-bits and the first failure 0. After ``rst_n`` and ``trst_n`` low together every
-field reads 0 until a test starts.
+bits and the first failure 0. While a test runs, every field but ``busy`` reads
+0. Bits 29..25 and 37..30 read 0 when no page failed. After ``rst_n`` and
+``trst_n`` low together every field reads 0 until a test starts.
 
 The block holds the result while the TAP is in Capture-DR with MBIST_STATUS
 selected, so every bit of a capture comes from one result, with ``tck``

@@ -63,9 +63,8 @@ The units and their estimated sizes are:
      - 1,500
 
 The number of likelihood engines is the top-level parameter ``ENGINES``. It is
-4. With 2 or 1 engines each engine scores several depth bins in successive
-cycles, and the latency and throughput targets are then missed. No setting
-above 4 exists.
+4, one for each depth bin, and 4 is the only value that the RTL accepts: the
+search sequencer stops elaboration for any other.
 
 Number formats
 --------------
@@ -135,7 +134,10 @@ Leading-edge fit
    The fine phase ``f`` (0 to 15) is ready before the window closes, because a
    window is at least 4 samples long. Only the trigger channel's phase is used,
    so the event builder runs this one search for the event. The signal before
-   the first sample after reset counts as 0.
+   the first sample after reset counts as 0. The search reads one entry in each
+   of the second to fifth cycles after the edge that takes the window's first
+   sample, so a ``REF_EDGE`` write that lands in those cycles gives that event
+   the phase of either the old or the new table.
 
 Channel energy
    At the last sample of a window,
@@ -438,7 +440,8 @@ While a start waits, the sequencer takes no new event. In the first cycle of
 the test the event builder abandons its open window and drops every event in
 its pipeline and queue, counting them in ``MBIST_DROPS``. The clocks of the
 front ends, the event builder and the engines stop two cycles later, so
-nothing of the old window is left when they run again. MBIST drops and counts
+nothing of the old window is left when they run again: the first sample after
+a test sees ``open(n-1)`` = 0, whether a window was open at the start or not. MBIST drops and counts
 events while it runs, and clears ``CTRL.run`` when it ends, because the
 pattern is left in every table. MBIST holds both the functional and the BIST
 enables of a macro low for one cycle on each side of every change of
