@@ -1,10 +1,7 @@
 # Irkutskel-DPP block flow
 
 DESIGN_TOP := irkutskel_dpp
-# The layout comes from the metal-only ECO on the base layout (eco), or from
-# the whole flow on the present RTL (full)
-FLOW_VARIANT ?= eco
-BUILD_DIR ?= $(if $(filter full,$(FLOW_VARIANT)),build/full,build/flow)
+BUILD_DIR ?= build/flow
 THREADS ?= 4
 ENGINES ?= 4
 
@@ -261,16 +258,33 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb FORCE
 $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_route.log flow/detailed_route.tcl
 
-# Timing repair and clock skew on the routed layout, fill, final DEF and netlist
-ifeq ($(FLOW_VARIANT),full)
+# Timing repair and clock skew on the routed layout, fill, final DEF and netlist.
+# The DEF and database that it writes are kept as route/eco.def and
+# 6_2_fill.odb for the decap stage.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb FORCE
 	$(call stamp,$(BUILD_DIR)/6_route.def $(SDC_FILES) flow/setup.tcl $(PNR_HOOKS) flow/eco.tcl $(KIT_VIEWS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_RECOVER) $(ROUTE_TIME_LIMIT) $(SKEW_ECO_TARGET) $(CLOCK_SLEW_ECO_NS))
 
-$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/eco.stamp
+$(BUILD_DIR)/eco.done: $(BUILD_DIR)/eco.stamp
 	$(PNR_RUN) -log $(BUILD_DIR)/6_2_eco.log flow/eco.tcl
-else
-include flow/eco.mk
-endif
+	mv $(BUILD_DIR)/route/final.def $(BUILD_DIR)/route/eco.def
+	mv $(BUILD_DIR)/6_2_eco.odb $(BUILD_DIR)/6_2_fill.odb
+	touch $@
+
+# Decap in place of fill on the routed layout, where its Metal1 clears every
+# wire, via and pin of another net
+# Options of the swap: regions, a capacitance cap, fill kept for later ECOs;
+# by default every fill cell that clears takes decap
+DECAP_SWAP_ARGS ?=
+DECAP_SWAP_INPUTS := scripts/decap_swap.py flow/decap_final.tcl $(PNR_HOOKS) $(KIT_VIEWS)
+
+$(BUILD_DIR)/decap_swap.stamp: $(BUILD_DIR)/eco.done FORCE
+	$(call stamp,$(BUILD_DIR)/route/eco.def $(DECAP_SWAP_INPUTS),$(DECAP_SWAP_ARGS))
+
+$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/decap_swap.stamp
+	mkdir -p $(BUILD_DIR)/reports
+	python3 scripts/decap_swap.py --def $(BUILD_DIR)/route/eco.def --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
+	  --liberty $(STDCELL_TYP_LIB) $(DECAP_SWAP_ARGS) --out $(BUILD_DIR)/route/decap.def | tee $(BUILD_DIR)/reports/decap_swap.txt
+	DECAP_SWAPPED_DEF=$(BUILD_DIR)/route/decap.def $(PNR_RUN) -log $(BUILD_DIR)/decap_final.log flow/decap_final.tcl
 
 route: $(BUILD_DIR)/6_2_eco.odb
 
@@ -293,12 +307,9 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_2_eco.odb flow/picture.tcl
 
 final-picture: $(BUILD_DIR)/final.png
 
-# Constraints and taps on the placed layout, which in the ECO variant is the
-# base's
-PLACED_DIR = $(if $(filter full,$(FLOW_VARIANT)),$(BUILD_DIR),$(ECO_BASE_DIR))
-PLACED_STAGE = $(if $(filter full,$(FLOW_VARIANT)),$(BUILD_DIR)/4_place.odb,base)
-early: $(PLACED_STAGE)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(PLACED_DIR)/4_place.def --out $(BUILD_DIR)/early
+# Constraints and taps on the placed layout
+early: $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN_TOP).toml --early $(BUILD_DIR)/4_place.def --out $(BUILD_DIR)/early
 
 # Picture of the placed layout
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
@@ -312,9 +323,9 @@ DROP_STAGE ?= 4_place
 drop-estimate: $(BUILD_DIR)/$(DROP_STAGE).odb
 	DROP_STAGE=$(DROP_STAGE) $(PNR_RUN) -log $(BUILD_DIR)/drop_estimate.log flow/drop_estimate.tcl
 
-check-floorplan: $(PLACED_STAGE)
-	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/4_place.def \
-	  --floorplan $(PLACED_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/4_place.def \
+	  --floorplan $(BUILD_DIR)/floorplan.json --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS)
 
 # Gate on the routed layout: timing at both corners on extracted wires,
 # constraints, macros, supplies, routes and router DRC against signoff/pending

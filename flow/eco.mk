@@ -1,5 +1,9 @@
 # Metal-only ECO on the base layout
 
+# Releases 1.4 and 1.5 were built this way, with this file included by the
+# Makefile of commit 8de9a3f. The present Makefile does not include it, since
+# the layout is built by the whole flow again.
+
 # The base layout is that of the base commit, built from the repository's own
 # history at the thread count it was built with, so that later changes of the
 # flow leave it as it was. Its make runs with a clean environment, so that no
@@ -88,22 +92,3 @@ $(BUILD_DIR)/metal_eco.done: $(BUILD_DIR)/metal_eco.stamp
 	mv $(BUILD_DIR)/route/final.def $(BUILD_DIR)/route/eco.def
 	mv $(BUILD_DIR)/6_2_eco.odb $(BUILD_DIR)/6_2_metal.odb
 	touch $@
-
-# Decap in place of fill on the routed layout, where its Metal1 clears every
-# wire, via and pin of another net; the layout of the metal-only ECO,
-# route/eco.def, is the start of sign-off's frozen check
-# Options of the swap: regions, a capacitance cap, fill kept for later ECOs;
-# by default every fill cell that clears takes decap
-DECAP_SWAP_ARGS ?=
-DECAP_SWAP_INPUTS := scripts/decap_swap.py flow/decap_final.tcl $(PNR_HOOKS) $(KIT_VIEWS)
-
-$(BUILD_DIR)/decap_swap.stamp: $(BUILD_DIR)/metal_eco.done FORCE
-	$(call stamp,$(BUILD_DIR)/route/eco.def $(DECAP_SWAP_INPUTS),$(DECAP_SWAP_ARGS))
-
-$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/decap_swap.stamp
-	python3 scripts/decap_swap.py --def $(BUILD_DIR)/route/eco.def --lef $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
-	  --liberty $(STDCELL_TYP_LIB) $(DECAP_SWAP_ARGS) --out $(BUILD_DIR)/route/decap.def | tee $(BUILD_DIR)/reports/decap_swap.txt
-	DECAP_SWAPPED_DEF=$(BUILD_DIR)/route/decap.def $(PNR_RUN) -log $(BUILD_DIR)/decap_final.log flow/decap_final.tcl
-
-# The ECO's sign-off and equivalence compare with the new RTL's synthesis
-route: $(NETLIST)

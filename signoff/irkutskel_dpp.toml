@@ -16,14 +16,6 @@ synth = "build/flow/synth/irkutskel_dpp.v"
 def = "build/flow/route/final.def"
 gds = "build/flow/route/final.gds"
 
-# Release 1.5 adds decap to the layout of release 1.4, the metal-only ECO
-# that make builds into route/eco.def: decap cells take the place of fill
-# cells, and every other cell, place and wire stays
-[frozen]
-start = "build/flow/route/eco.def"
-keep = ["netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "decap cells replace fill cells on the routed layout of release 1.4 where their Metal1 clears every other net; no logic cell, connection, clock tree cell, place or signal wire changes"
-
 # Modes
 [[mode]]
 name = "func"
@@ -61,8 +53,8 @@ reason = "each lockup latch holds the last bit of one clock's segment of a scan 
 # Crossings, as the specification's table of crossings gives them
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.bridge_req", "u_reg_bridge.bridge_ack", "u_jtag_tap.mbist_run", "u_mbist.done", "u_mbist.mbist_active"]
-reason = "bridge request and acknowledge levels, MBIST run level into clk, and MBIST busy and done levels into tck, each through sync_2ff"
+from = ["u_reg_port.bridge_req", "u_reg_bridge.bridge_ack", "u_jtag_tap.mbist_run", "u_jtag_tap.status_hold"]
+reason = "bridge request and acknowledge levels through sync_2ff, and the MBIST run level and result hold into clk through two stages each"
 
 [[crossing]]
 scheme = "qualified"
@@ -77,10 +69,10 @@ to = ["u_reg_port.held_high", "u_reg_port.reg_rdata"]
 reason = "read data, held stable while the acknowledge level is high and loaded behind its synchronizer"
 
 [[crossing]]
-scheme = "qualified"
-from = ["u_mbist.first_page", "u_mbist.fail_mask", "u_mbist.first_addr"]
-to = ["u_jtag_tap.held_page", "u_jtag_tap.held_mask", "u_jtag_tap.held_addr"]
-reason = "MBIST pass/fail, fail mask and first failing address, held stable while done is high and loaded behind the done synchronizer"
+scheme = "other"
+from = ["u_mbist.result_busy", "u_mbist.result_done", "u_mbist.result_aborted", "u_mbist.result_mask", "u_mbist.result_page", "u_mbist.result_addr"]
+to = ["u_jtag_tap.dr_shift"]
+reason = "MBIST result, captured in Capture-DR: the TAP raises status_hold on entering Capture-DR, the core holds the result from three clk cycles later until status_hold falls, and the capture edge comes one tck period after entry; the path is bounded by one clk period"
 
 [[crossing]]
 scheme = "reset"
@@ -92,7 +84,7 @@ reason = "rst_n and rst_reg_n assert at once and release through their reset syn
 scheme = "other"
 modes = ["func", "bist"]
 from = ["trst_n"]
-reason = "1149.1 TAP reset, asynchronous to tck by the standard; TMS is held high while it releases, so the TAP stays in Test-Logic-Reset"
+reason = "1149.1 TAP reset, asynchronous to tck by the standard; TMS is held high while it releases, so the TAP stays in Test-Logic-Reset. The MBIST controller reads it through two clk stages, with rst_n, to clear the result at power-on"
 
 [[crossing]]
 scheme = "other"
