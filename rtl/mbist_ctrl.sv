@@ -324,11 +324,19 @@ module mbist_ctrl (
 
   // rst_n clears mbist_active and done at any time, so these stages have no reset
   always_ff @(posedge clk) begin
-    active_seen    <= {active_seen[0], mbist_active};
-    done_seen      <= {done_seen[0], done};
-    reset_seen     <= {reset_seen[0], rst_n};
-    tap_reset_seen <= {tap_reset_seen[0], trst_n};
-    hold_seen      <= {hold_seen[0], status_hold};
+    active_seen <= {active_seen[0], mbist_active};
+    done_seen   <= {done_seen[0], done};
+    reset_seen  <= {reset_seen[0], rst_n};
+    hold_seen   <= {hold_seen[0], status_hold};
+  end
+
+  // see trst_n as a reset synchronizer does: low at once, high two edges after release
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_reset_seen <= 2'b00;
+    end else begin
+      tap_reset_seen <= {tap_reset_seen[0], 1'b1};
+    end
   end
 
   // rst_n and trst_n low together are the power-on reset

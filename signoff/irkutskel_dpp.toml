@@ -84,7 +84,7 @@ reason = "rst_n and rst_reg_n assert at once and release through their reset syn
 scheme = "other"
 modes = ["func", "bist"]
 from = ["trst_n"]
-reason = "1149.1 TAP reset, asynchronous to tck by the standard; TMS is held high while it releases, so the TAP stays in Test-Logic-Reset. The MBIST controller reads it through two clk stages, with rst_n, to clear the result at power-on"
+reason = "1149.1 TAP reset, asynchronous to tck by the standard; TMS is held high while it releases, so the TAP stays in Test-Logic-Reset. The MBIST controller takes it through a reset synchronizer of its own in clk, and clears the result where it and rst_n are low together (power-on)"
 
 [[crossing]]
 scheme = "other"
