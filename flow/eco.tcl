@@ -140,7 +140,7 @@ proc speed_up_late_leaves {clock target spef} {
 # stage and leaves its parent's load as it was; a smaller leaf would unload
 # the parent and bring its other leaves earlier (layout g3: 234 leaves made
 # smaller took the earliest register from 2.575 to 2.567 ns).
-proc delay_early_leaves {clock target spef} {
+proc delay_early_leaves {clock target spef round} {
   set block [ord::get_db_block]
   extract_corners $spef
   set arrivals [register_arrivals $clock slow]
@@ -148,7 +148,7 @@ proc delay_early_leaves {clock target spef} {
   puts [format "skew eco: %s at slow before delaying, %.3f to %.3f ns, skew %.3f ns, target %.3f" \
     $clock $low $high $skew $target]
   if {$skew <= $target} {
-    return
+    return $skew
   }
   set leaves {}
   dict for {name arrival} $arrivals {
@@ -160,6 +160,15 @@ proc delay_early_leaves {clock target spef} {
     set leaf [get_full_name [get_cells -of_objects $driver]]
     set early [expr {$arrival < $high - $target}]
     dict set leaves $leaf [expr {[dict exists $leaves $leaf] ? [dict get $leaves $leaf] && $early : $early}]
+    # A register behind a clock slew buffer also belongs to the leaf that
+    # drives the buffer, which is otherwise delayed with it (layout r1: a
+    # register at 3.27 ns went to 3.43 ns behind its delayed leaf)
+    if {[string match clock_slew_* $leaf]} {
+      set parent_net [get_nets -of_objects [get_pins $leaf/A]]
+      set parent_driver [get_pins -of_objects $parent_net -filter "direction == output"]
+      set parent [get_full_name [get_cells -of_objects $parent_driver]]
+      dict set leaves $parent [expr {[dict exists $leaves $parent] ? [dict get $leaves $parent] && $early : $early}]
+    }
   }
   global_route -start_incremental
   set added {}
@@ -173,20 +182,21 @@ proc delay_early_leaves {clock target spef} {
     set box [$inst getBBox]
     set count [llength $added]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $leaf/A] \
-      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_$count -net_name clock_delay_net_$count
-    lappend added clock_delay_$count
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name clock_delay_${round}_$count \
+      -net_name clock_delay_net_${round}_$count
+    lappend added clock_delay_${round}_$count
     lappend nets [[$input getNet] getName]
   }
   if {![llength $added]} {
     puts "skew eco: no leaf with early registers alone"
     global_route -end_incremental
-    return
+    return $skew
   }
 
   # Place the new buffers with every other cell held where it is
   set held {}
   foreach inst [$block getInsts] {
-    if {![string match clock_delay_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![string match clock_delay_${round}_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -213,6 +223,7 @@ proc delay_early_leaves {clock target spef} {
   extract_corners $spef
   lassign [skew_figures [register_arrivals $clock slow]] low high skew
   puts [format "skew eco: %s at slow after delaying, %.3f to %.3f ns, skew %.3f ns" $clock $low $high $skew]
+  return $skew
 }
 
 # Clock slew at the registers. A register that placement left far from its
@@ -305,7 +316,12 @@ if {$skew_after < $skew_before} {
   extract_corners $spef
   puts [format "skew eco: larger leaves taken back, skew %.3f ns with them against %.3f ns" $skew_after $skew_before]
 }
-delay_early_leaves clk $::env(SKEW_ECO_TARGET) $spef
+# A second round takes the leaves that are still early: one buffer brought
+# the earliest registers only 0.06 ns later on layout r3 (0.374 to 0.317 ns)
+set skew [delay_early_leaves clk $::env(SKEW_ECO_TARGET) $spef 1]
+if {$skew > $::env(SKEW_ECO_TARGET)} {
+  delay_early_leaves clk $::env(SKEW_ECO_TARGET) $spef 2
+}
 
 # Repair setup and hold on extracted wires, after the clock ECOs so that the
 # repair sees the final clock arrivals (layout g3: 117 leaves delayed after
