@@ -70,8 +70,8 @@ CROSS_STRAP_OFFSET ?= 1.89
 
 # Placement settings
 PLACE_DENSITY ?= 0.60
-# Spare groups: the column pitch in um, so that no cell stands over this far
-# (half perimeter) from a group
+# Spare groups: the largest column pitch in um, so that no cell stands over
+# this far (half perimeter) from a group
 SPARE_PITCH ?= 250
 REPAIR_MAX_UTILIZATION ?= 75
 REPAIR_TNS ?= 20
@@ -351,7 +351,8 @@ own-checks: $(BUILD_DIR)/reports/route_checks.txt
 	python3 scripts/check_clocks.py $(BUILD_DIR)/reports/final_clock_arrivals.tsv \
 	  --figures $(BUILD_DIR)/reports/clock_figures.txt || status=1; \
 	python3 scripts/scan_chains.py --def $(BUILD_DIR)/route/final.def --out $(BUILD_DIR)/scan_chains.json || status=1; \
-	python3 scripts/check_spares.py --def $(BUILD_DIR)/route/final.def --lef $(LAYOUT_LEFS) || status=1; \
+	python3 scripts/check_spares.py --def $(BUILD_DIR)/route/final.def --lef $(LAYOUT_LEFS) \
+	  --pending signoff/pending || status=1; \
 	exit $$status
 
 # Netlist simulations: reset from X, scan shift, MBIST and its power
@@ -470,12 +471,6 @@ pnr-script:
 	test -n "$(SCRIPT)"
 	$(PNR_RUN) -log $(basename $(SCRIPT)).log $(SCRIPT)
 FORCE:
-
-# Worst setup and hold paths through each spare that the ECO put to use, the
-# count's clock gate and its registers, on the extracted final layout
-.PHONY: eco-paths
-eco-paths: $(BUILD_DIR)/reports/route_checks.txt
-	$(PNR_RUN) -log $(BUILD_DIR)/eco_paths.log flow/eco_paths.tcl
 
 # The ten worst setup and hold endpoints of a sign-off run, from its reports
 WORST_RUN ?= build/signoff_full

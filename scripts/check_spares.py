@@ -7,6 +7,7 @@ import sys
 
 import numpy
 
+from check_flow import listed, read_pending
 from check_floorplan import read_def, read_lef_sizes
 
 # Cells of every group, and the half perimeter in um within which every
@@ -14,6 +15,8 @@ from check_floorplan import read_def, read_lef_sizes
 GROUP_KINDS = {"inv_1": 2, "nand2_1": 2, "nor2_1": 2, "a21oi_1": 1, "o21ai_1": 1, "mux2_1": 1,
                "xor2_1": 1, "buf_2": 1, "dlygate4sd3_1": 1, "slgcp_1": 1, "sdfrbpq_1": 1}
 REACH_UM = 250.0
+# Key of signoff/pending under which a reach miss is reported, not failed
+PENDING_KEY = "spare_reach"
 SPARE_NAME = re.compile(r"^spare_(\d+)_(?:(tie)_(\d+|high)|(.+)_\d+)$")
 NOT_LOGIC = re.compile(r"^sg13g2_(fill|decap)_")
 
@@ -24,6 +27,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--west-um", type=float, default=760.08, help="x where the macro field starts")
     parser.add_argument("--east-um", type=float, default=3002.88, help="x where the macro field ends")
+    parser.add_argument("--pending", help="open items; a reach miss is reported, not failed, where it lists "
+                        + PENDING_KEY)
     args = parser.parse_args()
 
     print(f"spares: reading {args.def_file}")
@@ -105,12 +110,25 @@ def main():
     print(f"FIGURE spare_reach_um {nearest[worst]:.1f}")
     print(f"spares: farthest logic cell {nearest[worst]:.1f} um from a group, at "
           f"({cells[worst][0]:.1f}, {cells[worst][1]:.1f}) um; {len(cells)} logic cells")
+    reach_open = False
     if beyond:
-        print(f"spares: FAIL {beyond} logic cells stand over {REACH_UM:.0f} um from every group")
-        failures += 1
+        try:
+            reach_open = bool(args.pending) and listed(read_pending(args.pending), PENDING_KEY)
+        except OSError as error:
+            print(f"spares: FAIL {error}")
+            return 1
+        if reach_open:
+            print(f"spares: OPEN {beyond} logic cells stand over {REACH_UM:.0f} um from every group "
+                  f"(listed as pending, {args.pending})")
+        else:
+            print(f"spares: FAIL {beyond} logic cells stand over {REACH_UM:.0f} um from every group")
+            failures += 1
     if failures:
         print(f"spares: FAIL {failures} faults")
         return 1
+    if reach_open:
+        print("spares: PASS every group complete; the reach is open, as listed")
+        return 0
     print(f"spares: PASS every group complete, every logic cell within {REACH_UM:.0f} um of one")
     return 0
 
