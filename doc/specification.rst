@@ -375,8 +375,9 @@ clears the MBIST run level. It does not stop a running self-test, because only
 a rise of the run level starts one, and it leaves the MBIST result as it was.
 
 ``rst_n`` and ``trst_n`` low together, as at power-on, also clear the MBIST
-result. The controller sees both through two ``clk`` stages, so they must
-overlap for three ``clk`` cycles.
+result. The controller sees ``rst_n`` through two ``clk`` stages and ``trst_n``
+through a reset synchronizer of its own, so they must overlap for three ``clk``
+cycles.
 
 While a domain is in reset its ports accept nothing: no new request is
 acknowledged, ``adc_valid`` is ignored and ``evt_valid`` stays low.
@@ -394,7 +395,7 @@ clk      clk_reg read data                                    held stable while 
 rst_n    clk_reg core reset copy                              two-stage synchronizer, both edges
 tck      clk     MBIST run level                              two-stage synchronizer
 tck      clk     MBIST result hold level                      two-stage synchronizer
-trst_n   clk     TAP reset level, for the power-on clear      two-stage synchronizer
+trst_n   clk     TAP reset, for the power-on clear            asynchronous assert, two-stage release
 clk      tck     MBIST result                                 held while the hold level is high
 ======== ======= ============================================ ====================
 
@@ -1068,14 +1069,12 @@ Decap
    ``sg13g2_decap_8`` and 15,398 ``sg13g2_decap_4``, 2.47 nF, which brings
    the decap cells to 3.72 nF. The rest lie under a Metal1 wire or a via.
 
-   The swap is a stage of its own after the metal-only ECO. It keeps the
-   logic cells, their places, the clock tree, the spares and the signal
-   wiring of release 1.4, so that equivalence and the ECO's figures stay
-   those of release 1.4. The decap cells' Metal1 lies under the signal
-   wires, so the layout is extracted again and timing is signed off again.
-   Decap cells hold active area, poly and contacts where fill had none, so
-   release 1.5, unlike release 1.4, changes the base layers and needs a full
-   mask set. An ``sg13g2_decap_8`` holds 35.5 fF and leaks
+   The swap is a stage of its own after the timing and skew ECO on the
+   routed layout. It keeps the logic cells, their places, the clock tree, the
+   spares and the signal wiring of that stage, so equivalence is that of the
+   ECO's netlist. The decap cells' Metal1 lies under the signal wires, so the
+   layout is extracted again and timing is signed off on the swapped layout.
+   Decap cells hold active area, poly and contacts where fill had none. An ``sg13g2_decap_8`` holds 35.5 fF and leaks
    0.79 nW and an ``sg13g2_decap_4`` 17.9 fF and 0.57 nW at the typical
    corner, so even every fill site in decap leaks about 0.1 mW.
 
@@ -1083,20 +1082,10 @@ Decap
    a spare takes out the decap cells where it places, as it would fill, and
    runs the dynamic analysis again. The swapped cells are named
    ``decap_swap_*`` for that reason. A metal-only change cannot remove them
-   and still works on the spares alone. The repair with new cells
-   (``ECO_LAYERS=all``) runs before the swap, which then fills what it
-   leaves. The spare groups stay as they are. If
+   and still works on the spares alone. The spare groups stay as they are. If
    decap alone cannot meet a scenario, the clock arrival of the switching
    registers can be spread within their timing margins, which changes the
-   clock tree and its wiring. If that cannot meet the budget either, the
-   RTL of release 1.4 is laid out anew with the decap placed by the
-   analysis.
-
-   The frozen check starts from release 1.4's final layout and keeps its
-   netlist (every logic cell and connection), the logic, the clock tree, the
-   places of its cells, the pins, their order and the outline. Fill and
-   decap are not part of the netlist, so no exception is needed, and a
-   buffer put into a former fill site would fail the netlist check.
+   clock tree and its wiring, or the grid can be made denser.
 
 Results
    Decap in place of fill (``make route``, report ``reports/decap_swap.txt``)
