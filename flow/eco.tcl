@@ -333,6 +333,167 @@ if {$skew > $::env(SKEW_ECO_TARGET)} {
 repair_extracted_routes $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 0.012 $rules $::env(ROUTE_TIME_LIMIT) \
   $::env(ECO_RECOVER)
 
+# Drive the scan enable's tree hard enough with its case analysis lifted.
+# Every mode holds scan_en constant, so no repair saw the slews of its
+# fanout buffers, which sign-off reads regardless (layout r3b: buf_1 leaves
+# gave 2.83 ns at slow on a clock gate's SCE). Each buffer of the tree whose
+# loads see more than SCAN_ENABLE_SLEW_NS takes sg13g2_buf_8 and is placed
+# again with every other cell held.
+proc mend_scan_enable_slews {limit spef} {
+  set block [ord::get_db_block]
+  extract_corners $spef
+  unset_case_analysis [get_ports scan_en]
+  # Collect the tree from the scan inputs of the flops and gates up to the port
+  set port_net [get_full_name [get_nets -of_objects [get_ports scan_en]]]
+  set tree {}
+  set frontier {}
+  foreach pin [get_pins -hierarchical */SCE] {
+    lappend frontier [get_full_name [get_nets -of_objects $pin]]
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach name [lsort -unique $frontier] {
+      if {[dict exists $tree $name]} continue
+      dict set tree $name 1
+      if {$name eq $port_net} continue
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      if {[llength $driver] != 1} continue
+      set cell [get_cells -of_objects $driver]
+      if {[regexp {^sg13g2_(buf_|dlygate)} [get_property $cell ref_name]]} {
+        lappend next [get_full_name [get_nets -of_objects [get_pins [get_full_name $cell]/A]]]
+      }
+    }
+    set frontier $next
+  }
+  set drivers {}
+  foreach name [dict keys $tree] {
+    set net [get_nets $name]
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {$worst > $limit && [llength $driver] == 1} {
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^sg13g2_(buf_[124]|dlygate)} $master]} {
+        lappend drivers [get_full_name $cell]
+        puts [format "scan enable eco: %s (%s) drives %s with %.3f ns at slow" [get_full_name $cell] \
+          $master $name $worst]
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  if {![llength $drivers]} {
+    puts "scan enable eco: no buffer of the tree over [format %.3f $limit] ns"
+    return
+  }
+  global_route -start_incremental
+  set touched {}
+  foreach name $drivers {
+    replace_cell [get_cells $name] sg13g2_buf_8
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend touched [$net getName]
+      }
+    }
+  }
+
+  # Place the larger buffers with every other cell held where it is
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $drivers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  foreach net_name [lsort -unique $touched] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::env(ROUTE_TIME_LIMIT) -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  puts "scan enable eco: [llength $drivers] buffers of the tree made sg13g2_buf_8"
+}
+
+# Give every input port that repair left meeting logic directly a buffer of
+# its own, as placement does (layout r3b: trst_n drove the two tdo stages
+# beside its pin and a repair buffer). Delay cells that hold repair
+# made of port buffers count as buffers, and antenna diodes do not count.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added {}
+  global_route -start_incremental
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^sg13g2_(buf_|dlygate|antenna)} $master]} {
+        set direct 1
+      }
+    }
+    if {!$direct} continue
+    set box [$bterm getBBox]
+    set count [llength $added]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name port_eco_$count -net_name port_eco_net_$count
+    lappend added port_eco_$count
+    puts "port eco: input [$bterm getName] gets port_eco_$count"
+  }
+  if {![llength $added]} {
+    puts "port eco: every input port meets buffers alone"
+    global_route -end_incremental
+    return
+  }
+  # The tool makes the names unique, so the new buffers are found by prefix
+  set held {}
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[string match port_eco_* [$inst getName]]} {
+      lappend new $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+  foreach inst $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -droute_time_limit $::env(ROUTE_TIME_LIMIT) -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
+
+mend_scan_enable_slews $::env(SCAN_ENABLE_SLEW_NS) $spef
+buffer_bare_ports
+
 # Fill the rows with plain fill cells; decap cells break the kit's M1.b rule
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
