@@ -42,6 +42,35 @@ foreach mode [concat func $test_modes] {
   note electrical_violations_$mode [electrical_violations $mode]
 }
 
+# Check the scan enable's tree with its case analysis lifted, as sign-off
+# reads slews: every mode holds scan_en constant
+unset_case_analysis [get_ports scan_en]
+note electrical_violations_scan_enable [electrical_violations func]
+set_case_analysis 0 [get_ports scan_en]
+
+# Count input ports that meet logic with no buffer between; port buffers
+# that hold repair made delay cells count, antenna diodes do not
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set bare 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf_|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
+      puts "bare input port [$bterm getName] meets [[$iterm getInst] getName]"
+      incr bare
+      break
+    }
+  }
+}
+note bare_input_ports $bare
+
 # Keep the ten worst setup endpoints at slow and the three worst paths in full
 set paths [file join $build_dir reports worst_setup_paths.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end > $paths

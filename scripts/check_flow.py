@@ -14,7 +14,8 @@ REQUIRED = (["setup_wns_slow_ns", "setup_wns_fast_ns", "hold_wns_slow_ns", "hold
              "unconstrained_endpoints", "illegal_macros", "unconnected_supplies", "unrouted_nets"]
             + [f"{kind}_wns_{mode}_{corner}_ns" for kind in ("setup", "hold") for mode in TEST_MODES
                for corner in ("slow", "fast")]
-            + [f"electrical_violations_{mode}" for mode in ["func"] + TEST_MODES])
+            + [f"electrical_violations_{mode}" for mode in ["func"] + TEST_MODES]
+            + ["electrical_violations_scan_enable", "bare_input_ports"])
 
 
 def read_pending(path):
@@ -70,6 +71,7 @@ def main():
     require(values["illegal_macros"] == 0, f"{values['illegal_macros']:.0f} illegal macros")
     require(values["unconnected_supplies"] == 0, f"{values['unconnected_supplies']:.0f} unconnected supplies")
     require(values["unrouted_nets"] == 0, f"{values['unrouted_nets']:.0f} unrouted nets")
+    require(values["bare_input_ports"] == 0, f"{values['bare_input_ports']:.0f} input ports with no buffer")
 
     # Excused where signoff/pending lists the item
     violations = sum(1 for line in drc_lines if DRC_ENTRY.match(line))
@@ -93,6 +95,12 @@ def main():
         note = " (listed as pending)" if count and listed(pending, key) else ""
         require(count == 0 or listed(pending, key),
                 f"{count:.0f} pins over their slew, capacitance or fanout limit in {mode}{note}")
+
+    count = values["electrical_violations_scan_enable"]
+    key = f"{DESIGN}:electrical:scan_enable"
+    note = " (listed as pending)" if count and listed(pending, key) else ""
+    require(count == 0 or listed(pending, key),
+            f"{count:.0f} pins over their slew, capacitance or fanout limit with scan_en free{note}")
 
     print("flow gate: FAIL" if failures else "flow gate: PASS")
     return 1 if failures else 0
