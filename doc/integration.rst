@@ -179,8 +179,8 @@ and ``scan_en`` low in use.
 Scan
    Scan shift runs with ``test_mode`` and ``scan_en`` high and the three clock
    ports on the tester clock. Sixteen chains run from ``scan_in[i]`` to
-   ``scan_out[i]``. Every chain holds 826 flip-flops, the spare flip-flops
-   included, so 826 shift cycles load every chain. Chain 0 starts with the
+   ``scan_out[i]``. Chains 0 to 7 hold 827 flip-flops and chains 8 to 15 hold
+   826, the spare flip-flops included, so 827 shift cycles load every chain. Chain 0 starts with the
    ``tck`` flip-flops and chain 1 with the ``clk_reg`` flip-flops, and each
    has a lockup latch (``sg13g2_dllrq_1``) where it changes to ``clk``. The
    latch is transparent while its launching clock is low, so the bit crosses
@@ -262,19 +262,17 @@ Spare cells and changes after the base layers
 The block carries 117 groups of spare cells, each with two inverters, two
 NAND2, two NOR2, an AOI21, an OAI21, a 2:1 multiplexer, an XOR2, a buffer,
 a hold delay cell, a clock gate and a scan flip-flop, with their inputs tied
-low. Every logic cell has a group within 250 um. The spare flip-flops are
+low. Every logic cell has a group within 250 um, but for four cells of bin 1's
+channel near (1760, 878) um at up to 251.0 um, which ``signoff/pending``
+lists. The spare flip-flops are
 clocked by ``clk``, their resets tied high, and they sit in the scan chains
 like any other flip-flop, capturing 0. The instance names begin with
 ``spare_``, and the specification's section Spare cells gives the plan.
 
-Release 1.4 is a metal-only ECO of its base layout ``g3``: four spare cells
-took over the new register and the buffers of its long wire, the count's
-clock gate took a branch of the free clock tree, and 15 nets were routed
-again on Metal1 to Metal5. Every cell of the base, fill included, keeps its
-place, and the base layers, pins and outline are those of ``g3``. The chip's
-test patterns must be generated again from release 1.4's netlist, because
-the new register captures the valid-sample input in the capture mode and
-the sample count now takes the free clock.
+Release 1.6 is a new layout of the whole block, on the outline and pin
+order of release 1.4, so it needs a full mask set. The chip's test
+patterns must be generated again from its netlist and scan-chain
+description.
 
 Density and fill
 ----------------
@@ -285,7 +283,8 @@ fill must bring each layer within the kit's density rules. Run the fill on
 the merged GDS, where it sees the block's own shapes, because the abstract
 blocks Metal1 to TopMetal1 over the whole die.
 
-The kit's density deck measured release 1.5's layout as follows (run
+The deck was not run on release 1.6, a new layout with as many decap cells
+(129,320 against 130,117). It measured release 1.5's layout as follows (run
 ``density_15``), over its outline of 6,325,594 um2 and in windows of
 800 x 800 um at a step of 400 um. A window is named by its south-west corner
 in um. The decap cells raised Activ from 35.45% and Metal1 from 31.89% on

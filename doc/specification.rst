@@ -1242,8 +1242,12 @@ Spacing
    ================== ====== ==================================================
 
    The own spare check reads the routed DEF and fails when a logic cell
-   stands more than 250 um from the nearest group, or when a group lacks a
-   kind.
+   stands more than 250 um from the nearest group's centre, or when a group
+   lacks a kind. The grid leaves about 3 um of margin, and a group moved off
+   a macro or shifted by legalization can use it up: release 1.6 has four
+   cells of bin 1's channel 250.3 to 251.0 um from the nearest centre, which
+   ``signoff/pending`` lists as ``spare_reach`` and the check reports as
+   open.
 
 Area
    A group holds 246.8 um2 (65.3 um of row), and the 117 groups 28,871 um2,
