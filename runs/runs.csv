@@ -105,3 +105,15 @@ density_15,2026-12-26,d734220,make density on swap_15,,,,,,,"Activ 37.20%, GatPo
 signoff_24,2026-12-26,8de9a3f,"make signoff --record from a clean clone, empty HOME, run again whole",0.132,,0.033,,0,2201780,"SIGNOFF PASS 30 checks; exit 0 after 4,560 s; power 109.8 mW, drop 0.805%/0.701%; peak 179.8 mW, 1.283%/1.278%; dynamic drop passed with the droop listed as pending (298.1 mV at the search start)"
 handoff_15,2026-12-26,8de9a3f,make handoff on signoff_24's build,,,,,,,"every view written and read back; slack within 0.116 ns of the flow's; 448 s"
 signoff_25,2026-12-26,8de9a3f,"signoff run --release, own --out, on signoff_24's clone",0.132,,0.033,,0,2201780,"SIGNOFF PASS 31 checks, record 27 of 27, 2,472 s"
+r1,2026-12-26,4316e04,make route (whole flow) and flow gate on the mended RTL,-0.595,,0.042,,0,,"the clk-to-tck bound of one clk period also took the scan inputs, timed against clk in the functional modes: -0.595 ns at u_jtag_tap.instruction[3]/SCD; trst_n into the power-on clear unconstrained; clk 2.930 to 3.427 ns at slow, skew 0.497 ns, insertion over 3.0 ns: a register behind a clock slew buffer was delayed with its leaf; utilization 62.65%"
+base_g3r,2026-12-26,8f9b51a,make route of the base commit for comparison,,,,,,,"clk at slow 2.559 to 2.845 ns before the skew ECO, against r1's 2.834 to 3.272; tree depth 10 to 14 against 12 to 15"
+r2,2026-12-26,4316e04,"make route, flow gate and own checks: bound on the result registers, trst_n through a reset synchronizer, slew buffers counted with their leaf",0.074,,0.052,,0,2205565,"flow gate failed on 37 unconstrained scan inputs behind the result registers, whose Q pins the bound made internal startpoints; skew 0.287 ns, utilization 62.09%, hold buffers 1.38%"
+r3,2026-12-26,162ca5a,make route with the bound from the result cells,0.055,,0.050,,0,,"0 unconstrained endpoints in a trial on r2; clk skew 0.317 ns after 1,152 leaves delayed once (0.374 before)"
+r3b,2026-12-26,253a1d4,"make route (ECO stage again, two rounds of delay buffers), flow gate and own checks",0.115,,0.049,,0,2213436,"clk skew 0.289 ns, insertion 2.987 ns; utilization 62.22%, hold buffers 1.24%; chains 8 x 827 and 8 x 826; spare reach 251.0 um, four cells over 250 um (listed as spare_reach); the release layout"
+r4,2026-12-26,253a1d4,"make route from global placement with the spare columns spread evenly, flow gate and own checks",-0.062,,0.043,,0,,"389 cells up to 309.6 um from a group: evenly spread columns put groups on macros; utilization 62.60%, insertion 3.001 ns; dropped"
+signoff_26,2026-12-26,feff10b,"make signoff --record from a clean clone (r3b rebuilt bit for bit, final DEF 8331a91c), stopped",,,,,,,"electrical failed: 9 SCE pins of the scan enable's tree over 2.507 ns at slow in every mode (2.798 ns at the datapath gate; buf_1 leaves that no repair saw, since every mode holds scan_en constant) and trst_n meeting the two tdo stages with no buffer; slack 96 of 96, gatesim, equiv, rtl, crossings, power passed; stopped before DRC and LVS to lay the mend out"
+gate_r3b_new,2026-12-26,feff10b,route checks with the scan-enable slew and bare-port checks on r3b,,,,,,,"electrical_violations_scan_enable 11, bare_input_ports 1 (trst_n): the new gate checks fail on the layout that sign-off failed"
+r3c,2026-12-26,3bdfef5,"make route (ECO stage with the scan enable's leaves and port buffers), flow gate, own checks and sign-off's electrical and crossings (own --out)",0.115,,0.048,,0,2213436,"four scan enable leaves made buf_8 (worst SCE slew 2.819 to 1.414 ns at slow), trst_n buffered; gate passed with the new checks; electrical 46 of 46, crossings 15 of 15; clk skew 0.289 ns, insertion 2.988 ns, utilization 62.22%; the release layout"
+equiv_r3c,2026-12-26,3bdfef5,make equiv (two-step proof) on r3c,,,,,,,"exit 0: RTL to synthesis 23 s, synthesis to routed netlist 5 s (budget 900 s)"
+signoff_27,2026-12-26,3bdfef5,"make signoff --record from a clean clone, empty HOME (r3c rebuilt bit for bit, final DEF 80164e9b)",0.190,,0.051,,0,2213520,"SIGNOFF PASS 28 checks; exit 0 after 5,502 s; power 113.8 mW, drop 0.953% VDD / 0.729% VSS; peak (self-test) 182.9 mW, 1.385% / 1.312%; mutants 26/30 and 20/20, lines 99.130%, branches 97.517%; own checks passed with spare_reach open; dynamic drop passed with its misses listed (257.3 mV, 0.912 V at the search start)"
+handoff_16,2026-12-26,3bdfef5,make handoff on signoff_27's clone,,,,,,,"every view written and read back; read-back slack within 0.118 ns of the flow's; 466 s"

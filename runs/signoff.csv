@@ -2,25 +2,25 @@ name,figure,value
 irkutskel_dpp,bench_event_interval_cycles,54
 irkutskel_dpp,bench_event_latency_cycles,74
 irkutskel_dpp,bench_mbist_cycles,8243
-irkutskel_dpp,bench_mbist_late_margin_cycles,34
+irkutskel_dpp,bench_mbist_late_margin_cycles,28
 irkutskel_dpp,bench_mbist_rise_late_cycles,8176
-irkutskel_dpp,bench_mbist_rise_middle_cycles,4103
+irkutskel_dpp,bench_mbist_rise_middle_cycles,4102
 irkutskel_dpp,bench_mbist_rise_start_cycles,75
 irkutskel_dpp,bench_mbist_window_end_ns,58323.7
 irkutskel_dpp,bench_mbist_window_start_ns,3336.1
 irkutskel_dpp,bench_table_wait_cycles,54
 irkutskel_dpp,bench_workload_window_end_ns,1.3717e+06
 irkutskel_dpp,bench_workload_window_start_ns,778690
-irkutskel_dpp,cell_area_um2,2.20178e+06
+irkutskel_dpp,cell_area_um2,2.21352e+06
 irkutskel_dpp,core_area_um2,6.21381e+06
 irkutskel_dpp,die_area_um2,6.32559e+06
-irkutskel_dpp,excepted_endpoints,18492
-irkutskel_dpp,exceptions,25
-irkutskel_dpp,hold_slack_ns,0.032534
+irkutskel_dpp,excepted_endpoints,18048
+irkutskel_dpp,exceptions,26
+irkutskel_dpp,hold_slack_ns,0.051282
 irkutskel_dpp,max_delays_ns,116.666
 irkutskel_dpp,period_ns,6.666
-irkutskel_dpp,power_mw,109.844
-irkutskel_dpp,setup_slack_ns,0.132138
-irkutskel_dpp,synth_cells,129521
-irkutskel_dpp,timed_endpoints,156562
-irkutskel_dpp,wire_length_um,9.93336e+06
+irkutskel_dpp,power_mw,113.826
+irkutskel_dpp,setup_slack_ns,0.190241
+irkutskel_dpp,synth_cells,129412
+irkutskel_dpp,timed_endpoints,156363
+irkutskel_dpp,wire_length_um,9.84979e+06
