@@ -117,3 +117,4 @@ r3c,2026-12-26,3bdfef5,"make route (ECO stage with the scan enable's leaves and 
 equiv_r3c,2026-12-26,3bdfef5,make equiv (two-step proof) on r3c,,,,,,,"exit 0: RTL to synthesis 23 s, synthesis to routed netlist 5 s (budget 900 s)"
 signoff_27,2026-12-26,3bdfef5,"make signoff --record from a clean clone, empty HOME (r3c rebuilt bit for bit, final DEF 80164e9b)",0.190,,0.051,,0,2213520,"SIGNOFF PASS 28 checks; exit 0 after 5,502 s; power 113.8 mW, drop 0.953% VDD / 0.729% VSS; peak (self-test) 182.9 mW, 1.385% / 1.312%; mutants 26/30 and 20/20, lines 99.130%, branches 97.517%; own checks passed with spare_reach open; dynamic drop passed with its misses listed (257.3 mV, 0.912 V at the search start)"
 handoff_16,2026-12-26,3bdfef5,make handoff on signoff_27's clone,,,,,,,"every view written and read back; read-back slack within 0.118 ns of the flow's; 466 s"
+ci20,2026-12-26,cce2b84,".ci/run from a clean clone, empty HOME",0.115,,0.048,,0,,"passed in 1,538 s: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage, whole flow, flow gate with the new checks, early run, floorplan check, four unit benches, dynamic tests, equivalence exit 0; ran beside signoff_27's dynamic drop"
