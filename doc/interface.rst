@@ -80,6 +80,12 @@ a register in the ``clk`` domain                         5
 a table access that waits one search for its slot        at most 15
 ======================================================== ==========
 
+The port takes a request only after it has seen the core's reset released,
+through two ``clk_reg`` stages. An access launched in the first two ``clk_reg``
+cycles after ``rst_n`` rises therefore takes up to two cycles more: up to 4 for
+``PAGE``, a ``ROW_LOW`` write and a ``ROW_HIGH`` read, and up to 7 for a
+register in the ``clk`` domain. A table access stays within its 15.
+
 No write has an effect that depends on how often it is
 done, and no read has a side effect, so any transfer can be repeated.
 
@@ -127,6 +133,8 @@ Address   Name           Access Reset        Fields
 formatter, and 1 from the start to the end of the test. The queue level counts
 an event from its arrival cycle to the cycle in which the sequencer takes it,
 both included, so an event that is taken on arrival reads 1 for that one cycle.
+Events that a starting test flushes are counted up to its first cycle,
+included, so that cycle can read ``mbist_active`` 1 with the old level.
 
 Counters are 32 bits and stop at their maximum. Each counts in one cycle, and a
 ``COUNT_CLEAR`` write that lands in that cycle wins. ``EVENT_COUNT`` counts in
