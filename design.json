@@ -2,6 +2,7 @@
   "top": "irkutskel_dpp",
   "files": [
     "rtl/sync_2ff.sv",
+    "rtl/sync_2ff_noreset.sv",
     "rtl/reset_sync.sv",
     "rtl/clk_gate.sv",
     "rtl/sram_256x64.sv",

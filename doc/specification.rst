@@ -395,6 +395,7 @@ clk      clk_reg read data                                    held stable while 
 rst_n    clk_reg core reset copy                              two-stage synchronizer, both edges
 tck      clk     MBIST run level                              two-stage synchronizer
 tck      clk     MBIST result hold level                      two-stage synchronizer
+rst_n    clk     MBIST run flags and rst_n, for the result    two-stage synchronizer without reset
 trst_n   clk     TAP reset, for the power-on clear            asynchronous assert, two-stage release
 clk      tck     MBIST result                                 held while the hold level is high
 ======== ======= ============================================ ====================
@@ -409,9 +410,12 @@ entering Capture-DR with MBIST_STATUS selected, and the result holds from the
 third ``clk`` cycle after that until the level falls. The capture edge comes one
 ``tck`` period after entry, and the path from the result to the capture stage is
 bounded by one ``clk`` period, so the capture is whole while a ``tck`` period
-lasts at least four ``clk`` periods. The controller reads the end of a test
-through two stages without reset, because ``rst_n`` clears its run flags at any
-time, and the fail bits that it copies have no reset.
+lasts at least four ``clk`` periods. The controller reads its run flags and
+``rst_n`` through a two-stage synchronizer without reset, because ``rst_n``
+clears the flags at any time, and the fail bits that it copies have no reset.
+Whether a test finished is decided when its end is seen, not when a held result
+is next updated, so a test that ends while the result is held and is followed
+by ``rst_n`` still reads as finished, with its fail bits and ``done`` 0.
 
 Memory BIST
 -----------

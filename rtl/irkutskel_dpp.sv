@@ -515,6 +515,7 @@ module irkutskel_dpp #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .trst_n       (trst_n),
+    .test_mode    (test_mode),
     .run          (mbist_run),
     .status_hold  (mbist_status_hold),
     .seq_idle     (seq_idle),

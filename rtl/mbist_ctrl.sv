@@ -3,6 +3,7 @@ module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        trst_n,
+  input  logic        test_mode,
 
   // run level and result hold from the TAP, tck domain
   input  logic        run,
@@ -315,51 +316,73 @@ module mbist_ctrl (
     end
   end
 
-  // see the test, the resets and the TAP's hold through two stages
-  logic [1:0] active_seen;
-  logic [1:0] done_seen;
-  logic [1:0] reset_seen;
-  logic [1:0] tap_reset_seen;
-  logic [1:0] hold_seen;
+  // see the test, rst_n and the TAP's hold in clk
+  // rst_n clears mbist_active and done at any time, so these stages have no reset.
+  logic active_seen;
+  logic done_seen;
+  logic reset_seen;
+  logic hold_seen;
+  logic tap_reset_seen;
 
-  // rst_n clears mbist_active and done at any time, so these stages have no reset
-  always_ff @(posedge clk) begin
-    active_seen <= {active_seen[0], mbist_active};
-    done_seen   <= {done_seen[0], done};
-    reset_seen  <= {reset_seen[0], rst_n};
-    hold_seen   <= {hold_seen[0], status_hold};
-  end
+  sync_2ff_noreset #(
+    .WIDTH (3)
+  ) u_level_sync (
+    .clk (clk),
+    .d   ({mbist_active, done, rst_n}),
+    .q   ({active_seen, done_seen, reset_seen})
+  );
 
-  // see trst_n as a reset synchronizer does: low at once, high two edges after release
-  always_ff @(posedge clk or negedge trst_n) begin
-    if (!trst_n) begin
-      tap_reset_seen <= 2'b00;
-    end else begin
-      tap_reset_seen <= {tap_reset_seen[0], 1'b1};
-    end
-  end
+  sync_2ff_noreset #(
+    .WIDTH (1)
+  ) u_hold_sync (
+    .clk (clk),
+    .d   (status_hold),
+    .q   (hold_seen)
+  );
+
+  reset_sync u_tap_reset (
+    .clk       (clk),
+    .rst_in_n  (trst_n),
+    .test_mode (test_mode),
+    .rst_out_n (tap_reset_seen)
+  );
 
   // rst_n and trst_n low together are the power-on reset
   logic power_on;
   logic frozen;
   logic test_seen;
   logic started;
+  logic test_done;
 
-  assign power_on = ~reset_seen[1] & ~tap_reset_seen[1];
-  assign frozen   = hold_seen[1];
-  assign started  = active_seen[1] | test_seen | result_busy;
+  assign power_on = ~reset_seen & ~tap_reset_seen;
+  assign frozen   = hold_seen;
+  assign started  = active_seen | test_seen | result_busy;
 
   // Remember a test that starts while the TAP holds the result, so that a
   // test that also ends in that time is still reported.
   always_ff @(posedge clk) begin
     if (power_on) begin
       test_seen <= 1'b0;
-    end else if (active_seen[1]) begin
+    end else if (active_seen) begin
       test_seen <= 1'b1;
     end else if (!frozen) begin
       test_seen <= 1'b0;
     end
   end
+
+  // Decide at its end whether a test finished, because rst_n can clear done
+  // before a held result is updated.
+  logic finished;
+
+  always_ff @(posedge clk) begin
+    if (power_on || active_seen) begin
+      finished <= 1'b0;
+    end else if (done_seen) begin
+      finished <= 1'b1;
+    end
+  end
+
+  assign test_done = done_seen | finished;
 
   // Keep the result in clk and change it only when a test starts, ends or is
   // cut short. It holds while the TAP captures it, and neither rst_n nor
@@ -373,7 +396,7 @@ module mbist_ctrl (
       result_page    <= 5'd0;
       result_addr    <= 8'd0;
     end else if (!frozen) begin
-      if (active_seen[1]) begin
+      if (active_seen) begin
         result_busy    <= 1'b1;
         result_done    <= 1'b0;
         result_aborted <= 1'b0;
@@ -382,12 +405,12 @@ module mbist_ctrl (
         result_addr    <= 8'd0;
       end else if (started) begin
         result_busy    <= 1'b0;
-        result_done    <= done_seen[1];
-        result_aborted <= ~done_seen[1];
-        result_mask    <= done_seen[1] ? fail_mask : '0;
-        result_page    <= done_seen[1] ? first_page : 5'd0;
-        result_addr    <= done_seen[1] ? first_addr : 8'd0;
-      end else if (!done_seen[1]) begin
+        result_done    <= done_seen;
+        result_aborted <= ~test_done;
+        result_mask    <= test_done ? fail_mask : '0;
+        result_page    <= test_done ? first_page : 5'd0;
+        result_addr    <= test_done ? first_addr : 8'd0;
+      end else if (!done_seen) begin
         result_done <= 1'b0;
       end
     end
