@@ -88,8 +88,11 @@ HOLD_SLACK_MARGIN ?= 0.1
 # entry -0.17 ns there, +0.17 routed), and a margin of +0.1 upsized 12,779
 # cells (1% of the area) without reaching it. A margin under 0 is meant to end
 # that repair early; on layout b1 it still ended at +0.021 ns with 15,225
-# cells upsized, so this setting has not yet recovered that area.
-SETUP_SLACK_MARGIN ?= -0.15
+# cells upsized, so this setting has not yet recovered that area. At -0.15
+# the repair buffered its way to -0.166 ns (6,295 buffers, 2% of the area,
+# utilization 63.20%, layout r5); at -0.20 it stopped at -0.245 ns by sizing
+# alone, and the routed layout closed at +0.096 ns with 62.11% (layout r5b).
+SETUP_SLACK_MARGIN ?= -0.20
 # Setup repair on the global routes (1) or on the routed layout alone (0)
 GRT_SETUP_REPAIR ?= 1
 # Capacitance kept in hand at global route, in percent of each limit: the
