@@ -287,5 +287,8 @@ bits and the first failure 0. While a test runs, every field but ``busy`` reads
 The block holds the result while the TAP is in Capture-DR with MBIST_STATUS
 selected, so every bit of a capture comes from one result, with ``tck``
 running or stopped between operations, as long as a ``tck`` period lasts at
-least four ``clk`` periods. A test is started by writing 1 to MBIST_CTRL after
+least four ``clk`` periods. If ``tck`` stops in Capture-DR, the capture on its
+next rising edge can read the result from the entry. A test that ended in the
+meantime is reported by the next capture as finished or cut short, as it
+ended, with ``done`` 0 if ``rst_n`` came after its end. A test is started by writing 1 to MBIST_CTRL after
 it was 0. It takes about 8,200 ``clk`` cycles.
