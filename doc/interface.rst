@@ -284,11 +284,13 @@ bits and the first failure 0. While a test runs, every field but ``busy`` reads
 0. Bits 29..25 and 37..30 read 0 when no page failed. After ``rst_n`` and
 ``trst_n`` low together every field reads 0 until a test starts.
 
-The block holds the result while the TAP is in Capture-DR with MBIST_STATUS
-selected, so every bit of a capture comes from one result, with ``tck``
-running or stopped between operations, as long as a ``tck`` period lasts at
-least four ``clk`` periods. If ``tck`` stops in Capture-DR, the capture on its
-next rising edge can read the result from the entry. A test that ended in the
-meantime is reported by the next capture as finished or cut short, as it
-ended, with ``done`` 0 if ``rst_n`` came after its end. A test is started by writing 1 to MBIST_CTRL after
-it was 0. It takes about 8,200 ``clk`` cycles.
+The block holds the result from the third ``clk`` cycle after the TAP enters
+Capture-DR with MBIST_STATUS selected until it leaves that state, so every bit
+of a capture comes from one result, with ``tck`` running or stopped between
+operations, as long as a ``tck`` period lasts at least four ``clk`` periods.
+If ``tck`` stops in Capture-DR, the capture on its next rising edge reads the
+result as it stood at the entry, so a test that was running then reads
+``busy``. A test that ended in the meantime is reported by the next capture as
+finished or cut short, as it ended, with ``done`` 0 if ``rst_n`` came after
+its end. A test is started by writing 1 to MBIST_CTRL after it was 0. It
+takes about 8,200 ``clk`` cycles.
