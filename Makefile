@@ -457,10 +457,12 @@ ci:
 # takes --record or --release
 signoff:
 	$(MAKE) THREADS=8 route gds final-picture
-	$(MAKE) -k THREADS=8 own-checks sim-checks; own=$$?; \
-	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full $(SIGNOFF_ARGS); verdict=$$?; \
-	$(MAKE) peak-drop; peak=$$?; \
-	$(MAKE) THREADS=8 dynamic-drop; dynamic=$$?; \
+	own=0; verdict=0; peak=0; dynamic=0; \
+	$(MAKE) -k THREADS=8 own-checks sim-checks || own=$$?; \
+	signoff run signoff/$(DESIGN_TOP).toml --out build/signoff_full $(SIGNOFF_ARGS) || verdict=$$?; \
+	$(MAKE) peak-drop || peak=$$?; \
+	$(MAKE) THREADS=8 dynamic-drop || dynamic=$$?; \
+	echo "signoff: own checks $$own, sign-off $$verdict, peak drop $$peak, dynamic drop $$dynamic"; \
 	test $$own -eq 0 -a $$verdict -eq 0 -a $$peak -eq 0 -a $$dynamic -eq 0
 
 # The self-test sets the peak power: sign-off's power and drop analysis of
