@@ -126,3 +126,9 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V
 [[corner]]
 name = "fast_1p32V_m40C"
 lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# MBIST_STATUS held in Capture-DR with tck stopped while a self-test ends or rst_n cuts it short
+[[extra_bench]]
+top = "mbist_hold_tb"
+files = ["tb/mbist_hold_tb.sv"]
+plusargs = ["+test=finished", "+test=cut_short"]
