@@ -68,8 +68,12 @@ CROSS_STRAP_WIDTH ?= 2.6
 CROSS_STRAP_PITCH ?= 30.24
 CROSS_STRAP_OFFSET ?= 1.89
 
-# Placement settings
-PLACE_DENSITY ?= 0.60
+# Placement settings. Global placement aims for this density. At 0.60 the
+# slew buffers that the repair after placement adds to the table write-data
+# registers of bin 1 (50 registers, 71 buffers in one bin) took a bin of the
+# channel to 65.4%, over the floorplan check's 65% (layout r5b); at 0.58 it
+# read 61.4% (layout r6).
+PLACE_DENSITY ?= 0.58
 # Spare groups: the largest column pitch in um, so that no cell stands over
 # this far (half perimeter) from a group
 SPARE_PITCH ?= 250

@@ -657,7 +657,7 @@ Keep-outs
    blockage, and the rows under each macro and its halo are removed, so no
    cell stands within 5 um of a macro and the 2 um gap between bands holds no
    cell. No tap cells are placed, because the kit's cells carry their own well
-   ties. Global placement spreads the cells to a target density of 60%, and the
+   ties. Global placement spreads the cells to a target density of 58%, and the
    floorplan check limits the local density in the engine channels (cells over
    free area, in bins of 100 um) to 65%.
 
