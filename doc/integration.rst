@@ -262,14 +262,13 @@ Spare cells and changes after the base layers
 The block carries 117 groups of spare cells, each with two inverters, two
 NAND2, two NOR2, an AOI21, an OAI21, a 2:1 multiplexer, an XOR2, a buffer,
 a hold delay cell, a clock gate and a scan flip-flop, with their inputs tied
-low. Every logic cell has a group within 250 um, but for four cells of bin 1's
-channel near (1760, 878) um at up to 251.0 um, which ``signoff/pending``
-lists. The spare flip-flops are
+low. Every logic cell has a group within 250 um (248.1 um at most in
+release 1.7). The spare flip-flops are
 clocked by ``clk``, their resets tied high, and they sit in the scan chains
 like any other flip-flop, capturing 0. The instance names begin with
 ``spare_``, and the specification's section Spare cells gives the plan.
 
-Release 1.6 is a new layout of the whole block, on the outline and pin
+Release 1.7 is a new layout of the whole block, on the outline and pin
 order of release 1.4, so it needs a full mask set. The chip's test
 patterns must be generated again from its netlist and scan-chain
 description.
@@ -283,8 +282,8 @@ fill must bring each layer within the kit's density rules. Run the fill on
 the merged GDS, where it sees the block's own shapes, because the abstract
 blocks Metal1 to TopMetal1 over the whole die.
 
-The deck was not run on release 1.6, a new layout with as many decap cells
-(129,320 against 130,117). It measured release 1.5's layout as follows (run
+The deck was not run on releases 1.6 and 1.7, new layouts with as many decap
+cells (129,320 and 127,513 against 130,117). It measured release 1.5's layout as follows (run
 ``density_15``), over its outline of 6,325,594 um2 and in windows of
 800 x 800 um at a step of 400 um. A window is named by its south-west corner
 in um. The decap cells raised Activ from 35.45% and Metal1 from 31.89% on

@@ -118,3 +118,15 @@ equiv_r3c,2026-12-26,3bdfef5,make equiv (two-step proof) on r3c,,,,,,,"exit 0: R
 signoff_27,2026-12-26,3bdfef5,"make signoff --record from a clean clone, empty HOME (r3c rebuilt bit for bit, final DEF 80164e9b)",0.190,,0.051,,0,2213520,"SIGNOFF PASS 28 checks; exit 0 after 5,502 s; power 113.8 mW, drop 0.953% VDD / 0.729% VSS; peak (self-test) 182.9 mW, 1.385% / 1.312%; mutants 26/30 and 20/20, lines 99.130%, branches 97.517%; own checks passed with spare_reach open; dynamic drop passed with its misses listed (257.3 mV, 0.912 V at the search start)"
 handoff_16,2026-12-26,3bdfef5,make handoff on signoff_27's clone,,,,,,,"every view written and read back; read-back slack within 0.118 ns of the flow's; 466 s"
 ci20,2026-12-26,cce2b84,".ci/run from a clean clone, empty HOME",0.115,,0.048,,0,,"passed in 1,538 s: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage, whole flow, flow gate with the new checks, early run, floorplan check, four unit benches, dynamic tests, equivalence exit 0; ran beside signoff_27's dynamic drop"
+r5,2026-12-26,62c05bd,"make route, flow gate and own checks on the mended MBIST controller",0.062,,0.057,,0,2274198,"repair on the global routes buffered from -0.745 to -0.002 ns (6,295 buffers, 12,024 cells upsized, +2.0% area): utilization 63.20%, over 62.5%; skew 0.270 ns, spare reach 248.1 um"
+r5a,2026-12-26,62c05bd,"global route and on with a setup margin of -0.25 ns at global route, flow gate and own checks",0.078,,0.050,,0,2206820,"repair by sizing alone to -0.271 ns at global route; utilization 62.11%, skew 0.246 ns, hold buffers 1.45%, spare reach 248.0 um"
+r5b,2026-12-26,62c05bd,"global route and on with a setup margin of -0.20 ns at global route, flow gate and own checks",0.096,,0.064,,0,2206412,"repair by sizing alone to -0.245 ns at global route; utilization 62.11%, skew 0.264 ns, insertion 2.849 ns, hold buffers 1.45%, spare reach 248.0 um; the release layout"
+equiv_r5b,2026-12-26,4396ce8,make equiv (two-step proof) on r5b,,,,,,,"exit 0 in 21 s"
+signoff_28,2026-12-26,4396ce8,"make signoff --record from a clean clone, empty HOME (r5b rebuilt bit for bit, final DEF f4042434)",0.146,,0.058,,0,2206400,"SIGNOFF FAIL on mutants alone: 25 of 30 caught in the draw over all modules (85% needed); the new survivor is the result hold's second stage stuck at 0 (also survivor 94 of the control draw), which no bench run reached with tck stopped in Capture-DR; 27 checks passed, power 110.37 mW"
+signoff_29,2026-12-26,f8548a2,"make signoff --record from a clean clone with the hold check in the main bench (r5b rebuilt bit for bit)",0.146,,0.058,,0,2206400,"SIGNOFF PASS with 28 checks (mutants 26 of 30, 20 of 20), but the main bench is a locked file (signoff lock in the project failed on it); stopped in the peak drop, does not count"
+signoff_30,2026-12-26,3afdbe1,"make signoff --record from a clean clone with the hold check in a bench of its own (extra bench)",,,,,,,"stopped in its sign-off when ci21 on the same commit failed the floorplan check"
+ci21,2026-12-26,3afdbe1,".ci/run from a clean clone, empty HOME",,,,,,,"failed after 1,274 s at the floorplan check on the placed layout: bin 1's channel reached 65.4% at (1660, 722) um against 65% (50 table write-data registers and 71 slew buffers in that bin); every step before it passed, the sign-off's lock, design, bench, mutant and coverage checks and the flow gate included"
+r6,2026-12-26,3afdbe1,"global placement at a density of 0.58, then the whole flow, flow gate, floorplan check and own checks",0.035,,0.052,,0,,"floorplan check passed (bin 1's channel 61.4% at its densest); repair on the global routes by sizing to -0.342 ns; skew 0.281 ns, insertion 2.960 ns, utilization 62.18%, hold buffers 1.31%, spare reach 248.1 um; the release layout"
+r6b,2026-12-26,3afdbe1,"the same at a placement density of 0.56, side by side",,,,,,,"floorplan check passed (60.7%), but the flow gate failed in the bist mode: setup -0.625 ns, hold -2.047 ns at slow; not looked into further"
+equiv_r6,2026-12-26,d0bab7b,make equiv (two-step proof) on r6,,,,,,,"exit 0 in 27 s"
+ci22,2026-12-26,d0bab7b,".ci/run from a clean clone, empty HOME",0.035,,0.052,,0,,"passed in 1,640 s beside signoff_31's flow: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage with the extra bench, whole flow (final DEF b068e348, as r6), flow gate, early run, floorplan check (bin 1's channel 61.4%), four unit benches, dynamic tests, equivalence exit 0"
