@@ -130,3 +130,4 @@ r6,2026-12-26,3afdbe1,"global placement at a density of 0.58, then the whole flo
 r6b,2026-12-26,3afdbe1,"the same at a placement density of 0.56, side by side",,,,,,,"floorplan check passed (60.7%), but the flow gate failed in the bist mode: setup -0.625 ns, hold -2.047 ns at slow; not looked into further"
 equiv_r6,2026-12-26,d0bab7b,make equiv (two-step proof) on r6,,,,,,,"exit 0 in 27 s"
 ci22,2026-12-26,d0bab7b,".ci/run from a clean clone, empty HOME",0.035,,0.052,,0,,"passed in 1,640 s beside signoff_31's flow: model tests, four-state workload and bench, counter proof, sign-off lock/design/bench/mutants/coverage with the extra bench, whole flow (final DEF b068e348, as r6), flow gate, early run, floorplan check (bin 1's channel 61.4%), four unit benches, dynamic tests, equivalence exit 0"
+signoff_31,2026-12-26,d0bab7b,"make signoff --record from a clean clone, empty HOME (r6 rebuilt bit for bit, final DEF b068e348)",0.074,,0.050,,0,2210730,"SIGNOFF PASS 28 checks; own checks, netlist sims and peak drop (181.4 mW, 1.446% / 1.294%) passed; the own dynamic analysis failed its calibration guard (static VSS 10.46 mV against sign-off's 8.59 mV, 1.217, 20% allowed), so make signoff exited 2 after 6,390 s; power 112.0 mW, drop 0.951% / 0.716%; mutants 26/30 and 20/20 with the extra bench; dips 232.3 mV search start, 169.2/255.2/164.7 mV self-test"
